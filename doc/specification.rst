@@ -1,0 +1,354 @@
+.. ===========================================================================
+.. specification.rst : design specification, floorplan and clocking
+.. ===========================================================================
+
+===============================
+Nyasa-AOC design specification
+===============================
+
+1 Design
+========
+
+Nyasa-AOC is the correction engine of a retinal imaging scanner's adaptive
+optics loop. It takes the centroids of a 16 x 16 Shack-Hartmann lenslet grid,
+moves them into pupil coordinates, forms x and y slopes against reference
+centroids, multiplies the slopes by a 96 x 256 reconstruction matrix and
+streams the 96 resulting mirror commands to the mirror driver. It is built in
+IHP SG13G2 as one flat level, ``nyasa_aoc``, with fifteen SRAM macros, and
+runs at 120 MHz at the slow corner (1.08 V, 125 C).
+
+The ports, registers and protocols are specified in ``interface.rst``. This
+document gives the structure, the pipeline, the clocking, the floorplan and
+the power grid, and derives their sizes and margins.
+
+2 Units
+=======
+
+The units are listed below in data-flow order. All run on ``clk`` except the
+streamer and the TAP.
+
+.. table:: Units
+
+   ================= ====================================================== ==========
+   Unit              Function                                               Clock
+   ================= ====================================================== ==========
+   ``cen_input``     link registers at the west pins, throttled ready       clk
+   ``index_unit``    pupil shift, bounds, map lookup, frame closing         clk
+   ``slope_unit``    reference lookup, subtraction, saturation              clk
+   ``slope_queue``   queue of subaperture, slopes and last-of-frame bit     clk
+   ``mac_sequencer`` step issue, bank addresses, drain and commit control   clk
+   ``mac_lane`` x 12 coefficient select, multiplier, 8 accumulators, drain  clk
+   ``coef_bank`` x 12 512 x 64 matrix bank with host port arbitration       clk
+   ``output_unit``   scale, round, clamp, command writes, buffer handover   clk
+   ``pix_streamer``  line-sync requests, streams the granted half           pix_clk
+   ``ahb_slave``     AHB-Lite decode, registers, macro access               clk
+   ``mbist_ctrl``    March C- engine for all macros                         clk
+   ``jtag_tap``      IEEE 1149.1 controller and BIST data registers         tck
+   ================= ====================================================== ==========
+
+The size parameter is ``LANES``, the number of MAC lanes. It must divide the
+96 actuators, and the accepted range is 8 to 12, so 8 and 12 are its legal
+values. The block is built with 12.
+
+3 Reconstruction schedule
+=========================
+
+A valid subaperture ``s`` costs 16 steps at 12 lanes. In step ``t`` lane ``l``
+adds the coefficient of actuator ``8l + t[2:0]`` and column ``2s + t[3]``,
+times the slope of axis ``t[3]``, into its accumulator ``t[2:0]``. Bank ``l``
+holds actuators ``8l`` to ``8l + 7``, and its word ``4s + t[3:2]`` holds the
+four coefficients of steps ``4q`` to ``4q + 3``. Each bank is therefore read
+once every four cycles, which leaves three free cycles in four for host
+accesses, and the 128 subapertures fill the 512 words of every bank exactly.
+
+A frame of 128 valid subapertures costs 2,048 cycles of lane work. At 8 lanes
+a lane owns 12 actuators in two banks and a subaperture costs 24 steps, so a
+frame costs 3,072 cycles.
+
+4 Pipeline and latency
+======================
+
+4.1 Arithmetic widths
+---------------------
+
+The widths below set the cell count and are fixed.
+
+.. table:: Arithmetic widths
+
+   ================== ======= ================================
+   Quantity           Width   Format
+   ================== ======= ================================
+   centroid x, y      12      unsigned
+   reference x, y     16      two's complement
+   slope              16      two's complement, saturated
+   coefficient        16      two's complement
+   product            32      two's complement
+   accumulator        40      8 guard bits over 256 terms
+   gain, shift        16, 5   unsigned
+   command            16      two's complement, clamped
+   ================== ======= ================================
+
+A product of two 16-bit values needs at most 31 bits plus sign, and 256 such
+terms need 8 more bits, so 40 bits cannot overflow.
+
+4.2 Latency budget
+------------------
+
+The loop budget allows 150 cycles from the acceptance of lenslet 255 to the
+commit. The budget at 12 lanes is given below.
+
+.. table:: Latency budget at 12 lanes
+
+   ========================================================= ========
+   Stage                                                     Cycles
+   ========================================================= ========
+   input register                                            1
+   shift, bounds, map and reference read, capture            3
+   slope and validity                                        1
+   slope queue and issue                                     1
+   broadcast to the lanes                                    2
+   bank read and capture                                     2
+   select, multiply, accumulate                              4
+   steps still owed at acceptance, at most one subaperture   16
+   steps of the last subaperture                             16
+   drain                                                     96
+   output pipeline and write                                 4
+   commit                                                    1
+   total                                                     147
+   ========================================================= ========
+
+The drain is bound by the single write port of the command memory, so the
+margin is three cycles, and no stage may grow without a change of this table.
+At 8 lanes a subaperture costs 24 steps and no other subaperture may be owed
+at the acceptance of lenslet 255, which gives 139 cycles.
+
+4.3 Throughput
+--------------
+
+With back-to-back frames the next frame's steps wait for the drain, so the
+commit period is about 2,048 + 110 cycles at 12 lanes. The limit is 2,198
+cycles, the 2,048 cycles of lane work plus the 150-cycle loop budget. At 8
+lanes the same rule gives 3,222.
+
+The throttle keeps the lanes busy across the runs of dropped lenslets at the
+row ends. Up to eight subapertures (128 steps) may be owed in mid-frame. The
+longest run of dropped lenslets in a circular pupil of 128 subapertures is
+about 36 lenslets, which the lookup pipeline passes at one a cycle, so the
+lanes do not run dry.
+
+5 Memories
+==========
+
+The fifteen macros are listed below. Every macro type has one wrapper that
+holds the macro, the capture register at its data output, the BIST port
+hookup and the BIST collar. ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+.. table:: Macros
+
+   ================ ===================================== ============== =====================
+   Instance         Macro                                 Size (um)      Use
+   ================ ===================================== ============== =====================
+   u_bank 0 to 11   RM_IHPSG13_1P_512x64_c2_bm_bist       784.48 x 191.34 matrix, 2,048 each
+   u_map            RM_IHPSG13_1P_256x16_c2_bm_bist       236.8 x 118.78  pupil map
+   u_ref            RM_IHPSG13_1P_256x32_c2_bm_bist       416.64 x 118.78 references
+   u_cmd            RM_IHPSG13_2P_256x16_c2_bm_bist       419.95 x 136.97 command buffers
+   ================ ===================================== ============== =====================
+
+The macros take 1.94 mm2 in total. The 512 x 64 read takes about 6.5 ns at the
+slow corner, so its output goes straight into a register at the pins with no
+logic, which leaves about 1 ns for the wire. A bank wrapper has two capture
+registers: the lane's, which loads only after an engine read and so keeps the
+coefficients for the four steps that use them, and a 32-bit host register,
+which loads only after a host read.
+
+The lanes have priority on a bank, and a host access waits at most 3 cycles.
+The host has priority on the map and the references, and holds the lookup for
+one cycle. Both cases count as contention.
+
+6 Clocks and resets
+===================
+
+6.1 Clock structure
+-------------------
+
+The clocks are asynchronous to each other. Each domain clock passes a
+``clock_mux`` wrapper that selects ``scan_clk`` when ``test_mode`` is 1.
+Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1`` with the
+test enable on ``scan_en``. They gate the accumulator entries, the lane
+capture registers and the register file.
+
+.. table:: Clock domains
+
+   ========== ========= ======================================================
+   Clock      Period    Loads
+   ========== ========= ======================================================
+   clk        8.333 ns  every unit but the two below; every macro's A_CLK,
+                        A_BIST_CLK and B_BIST_CLK
+   pix_clk    20 ns     ``pix_streamer`` and ``u_cmd`` B_CLK
+   tck        50 ns     ``jtag_tap``
+   scan_clk   20 ns     all of the above in the shift and capture modes
+   ========== ========= ======================================================
+
+6.2 Crossings
+-------------
+
+Every event between domains uses ``cdc_handshake``, a four-phase handshake
+through ``sync_bit`` two-flop synchronizers with a receiver ready level
+(``interface.rst`` section 3.3). Levels cross through ``sync_bit``. The BIST
+results are held while the done flag is set and are read by the TAP only
+while its synchronized copy is high.
+
+6.3 Resets
+----------
+
+Each domain's reset is asserted asynchronously and released through a
+``reset_sync`` wrapper at the second rising edge of the domain's clock. A
+domain that holds crossing state captures the peer's reset asynchronously in
+a ``peer_reset`` wrapper, whose output passes a synchronizer and clears that
+state synchronously. A reset of one domain therefore never changes a register
+of another domain between two of its clock edges. In ``test_mode`` every
+domain takes its reset from ``rst_n`` directly.
+
+7 Test
+======
+
+7.1 Modes
+---------
+
+The sign-off modes are listed below.
+
+.. table:: Modes
+
+   ========== ====================== =======================================================
+   Mode       Clocks                 Held by case analysis
+   ========== ====================== =======================================================
+   func       clk, pix_clk, tck      ``test_mode`` 0, ``scan_en`` 0
+   shift      scan_clk               ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 1
+   capture    scan_clk               ``test_mode`` 1, ``scan_en`` 0
+   bist       clk, pix_clk, tck      ``test_mode`` 0, ``scan_en`` 0, ``u_mbist.bist_en_q`` 1
+   ========== ====================== =======================================================
+
+7.2 Scan
+--------
+
+Eight mux-D chains are stitched after global placement, balanced to within
+one flip-flop and ordered by placement. A ``sg13g2_dllrq_1`` lockup latch
+sits at every change of clock domain. Chains start and end in the ``clk``
+domain near the south edge, and none ends on the first stage of a
+synchronizer. The macros stay outside the chains.
+
+7.3 Memory BIST
+---------------
+
+The engine runs March C- (10N) on all fifteen macros in parallel, with the
+address running to 512. The longest macro needs 5,120 operations, and the
+port B pass of the command memory adds 256, so a run takes about 5,400
+cycles, against 50,000 allowed. The sequence around the change of BIST_EN is
+given in ``interface.rst`` section 8.2.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The core is a rectangle of aspect ratio 1.6:1, sized at the first synthesis
+from a starting utilization of 53%. The plan's estimate is 1.94 mm2 of macros
+and 0.7 to 0.85 mm2 of standard cells, which gives a core of about 5 mm2, or
+2,820 x 1,760 um. The outline is fixed at RTL freeze from the synthesized
+netlist and recorded in ``runs/``.
+
+8.2 Macro placement
+-------------------
+
+The banks form three columns and four rows in the north part of the core,
+near the supply taps. The rows face each other in pairs across two horizontal
+lane channels, so that the pin edge of every bank meets its own lane.
+
+.. code-block:: text
+
+    north: VDD and VSS taps on TopMetal2
+   +--------+---------------------------------------------------------+
+   |        | bank 0 R0   pins v | bank 1 R0          | bank 2 R0     |
+   |  west  |  lanes 0 1 2      channel A      lanes 3 4 5           |
+   |  zone  | bank 3 MX   pins ^ | bank 4 MX          | bank 5 MX     |
+   |        | bank 6 R0          | bank 7 R0          | bank 8 R0     |
+   | queue  |  lanes 6 7 8      channel B      lanes 9 10 11         |
+   | seq.   | bank 9 MX          | bank 10 MX         | bank 11 MX    |
+   |--------+---------------------------------------------------------|
+   | cen_*  index, slope | AHB, registers | BIST, TAP | output, u_cmd  |
+   | u_map MX, u_ref MX  |                |           | streamer mir_* |
+   +------------------------------------------------------------------+
+    south: h*, irq, TAP, scan, clk, rst_n
+
+The channel height follows from the lanes. Six lanes of about 54,000 um2
+fill a channel of 2,400 x 300 um to about 45% before the clock tree and
+repair, with 20 um halos along the banks. Four bank rows of 191.34 um and two
+channels of 300 um make the bank array about 1,390 um tall, which leaves a
+south strip of about 370 um. The backs of the bank rows abut with a small gap
+for the grid.
+
+The link pins sit low on the west edge. ``u_map`` and ``u_ref`` stand in the
+south-west corner, mirrored so that their pins face north (MX), with the link
+registers, the index unit and the slope unit above them. In that orientation
+their Metal4 supply bars run north-south and are crossed by the east-west
+Metal5 stripes. The queue and the sequencer sit in the west zone at the west
+ends of the channels. Slopes enter both channels from the west and the drain
+chain runs east to the output unit. ``u_cmd``, the output unit and the
+streamer sit in the south-east beside the mirror pins.
+
+8.3 Routing
+-----------
+
+Signals use Metal1 to Metal5, and TopMetal1 and TopMetal2 carry the grid.
+Over the banks only Metal5 is free for signals, so north-south signal
+routing uses the gaps between bank columns and the west zone.
+
+9 Power
+=======
+
+9.1 Grid
+--------
+
+The supply enters at six VDD and six VSS pins on TopMetal2 along the north
+edge. The grid has Metal1 followpins, TopMetal1 vertical straps and TopMetal2
+horizontal straps. Metal5 stripes over the macros join their Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins. TopMetal2 lines wider than 5 um keep 5 um
+from any parallel neighbour over 50 um long.
+
+9.2 Drop budget
+---------------
+
+All-bank BIST is expected to be the heavier load. A 512 x 64 access takes 69
+pJ to 80 pJ at the typical corner, so twelve banks at 120 MHz draw about 110
+mW, against about 50 to 60 mW for full-rate reconstruction. These are
+estimates from the macro datasheet at the typical corner. Static drop is
+linear in current, so the limit of 2% at 1.25 times the heavier load is
+1.6% at that load's own power. The sign-off power workload is therefore the
+heavier of the two bench runs as measured, and the power of both is
+reported.
+
+10 Timing budgets
+=================
+
+The paths that shape the design are listed below at the slow corner with 5%
+OCV and 3% setup uncertainty.
+
+.. table:: Timing budgets
+
+   =============================== ============================== ============================
+   Path                            Budget                         Plan
+   =============================== ============================== ============================
+   bank ``A_DOUT`` to capture      about 1.0 ns after a 6.6 ns    register at the pins
+                                   read                           with no logic
+   ``cen_*`` inputs to first flop  2.7 ns after 5.4 ns input      registers at the west pins
+   flop to ``cen_ready``           2.7 ns before 5.4 ns output    ready straight from a flop
+   accumulate loop                 7.5 ns                         entry select and 40-bit add
+   AHB inputs and outputs          4.3 ns after 3.75 ns           registered at the south pins
+   mirror outputs                  10.4 ns of ``pix_clk``         registered
+                                   after 9 ns
+   =============================== ============================== ============================
+
+The 2.7 ns figures are the period of 8.333 ns less the 5.4 ns external delay
+and 0.25 ns of uncertainty, which leaves room only for the input buffer and a
+wire from a pin register.
