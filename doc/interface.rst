@@ -306,8 +306,9 @@ report has been acknowledged.
 6 Mirror stream
 ===============
 
-A line sync is a rising edge of ``line_sync``, sampled on ``pix_clk``; high
-and low must each last at least one period. A line sync that arrives while
+A line sync is a rising edge of ``line_sync``, sampled on ``pix_clk``. High
+and low must each last at least one period. A ``line_sync`` that is high when
+the ``pix_clk`` domain leaves reset counts as a line sync. A line sync that arrives while
 the streamer is idle is sent to ``clk`` as a request, and is remembered until
 it can be sent. On a grant, the streamer sends the 96 commands of the granted
 half in actuator order, one a cycle, with ``mir_valid`` high for exactly 96

@@ -1,0 +1,133 @@
+// =============================================================================
+// sram_256x16.sv : single-port 256x16 macro with capture and collar
+// =============================================================================
+
+module sram_256x16 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        func_hold,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [7:0]  addr,
+  input  logic [15:0] din,
+  input  logic [15:0] bm,
+  output logic [15:0] dout_q,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic        bist_wdata,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  input  logic [8:0]  bist_diag_addr,
+  input  logic        bist_diag_mask,
+  output logic        fail,
+  output logic [8:0]  fail_addr
+);
+
+  // ==========================================================================
+  // Functional enables, cut by the BIST hold
+  // ==========================================================================
+  logic hold_q;
+  logic macro_men;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q <= 1'b0;
+    end else begin
+      hold_q <= func_hold;
+    end
+  end
+
+  assign macro_men = men && !hold_q;
+
+  // ==========================================================================
+  // Macro, idle for BIST addresses beyond its depth
+  // ==========================================================================
+  logic [15:0] macro_dout;
+  logic        bist_men_in_depth;
+
+  assign bist_men_in_depth = bist_men && !bist_addr[8];
+
+  RM_IHPSG13_1P_256x16_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (macro_men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        (bm),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men_in_depth),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr[7:0]),
+    .A_BIST_DIN  ({16{bist_wdata}}),
+    .A_BIST_BM   ({16{1'b1}})
+  );
+
+  // ==========================================================================
+  // Capture register at the macro pins
+  // ==========================================================================
+  // Loaded in every cycle: the macro holds its output between reads, so the
+  // register always shows the word of the latest read one cycle after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dout_q <= '0;
+    end else begin
+      dout_q <= macro_dout;
+    end
+  end
+
+  // ==========================================================================
+  // BIST collar
+  // ==========================================================================
+  bist_collar #(
+    .WIDTH (16)
+  ) u_collar (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (bist_clear),
+    .read_a     (bist_men_in_depth && bist_ren),
+    .read_b     (1'b0),
+    .read_addr  (bist_addr),
+    .expect_bit (bist_expect),
+    .diag_addr  (bist_diag_addr),
+    .diag_mask  (bist_diag_mask),
+    .data_a     (dout_q),
+    .data_b     ('0),
+    .fail       (fail),
+    .fail_addr  (fail_addr)
+  );
+
+  // ==========================================================================
+  // Enables quiet around a BIST enable change
+  // ==========================================================================
+  logic bist_en_prev_q;
+  logic enable_prev_q;
+  logic enable_now;
+
+  assign enable_now = macro_men || bist_men_in_depth;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_prev_q <= 1'b0;
+      enable_prev_q  <= 1'b0;
+    end else begin
+      bist_en_prev_q <= bist_en;
+      enable_prev_q  <= enable_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && bist_en != bist_en_prev_q) begin
+      assert (!enable_prev_q && !enable_now);
+    end
+  end
+
+endmodule

@@ -1,0 +1,180 @@
+// =============================================================================
+// sram_2p_256x16.sv : two-port command memory macro with collar
+// =============================================================================
+
+module sram_2p_256x16 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        func_hold,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [7:0]  addr,
+  input  logic [15:0] din,
+  input  logic [15:0] bm,
+  output logic [15:0] dout_q,
+  input  logic        b_clk,
+  input  logic        b_men,
+  input  logic        b_ren,
+  input  logic [7:0]  b_addr,
+  output logic [15:0] b_dout,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic        bist_b_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic        bist_wdata,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  input  logic [8:0]  bist_diag_addr,
+  input  logic        bist_diag_mask,
+  output logic        fail,
+  output logic [8:0]  fail_addr
+);
+
+  // ==========================================================================
+  // Functional enables, cut by the BIST hold
+  // ==========================================================================
+  logic hold_q;
+  logic macro_men;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q <= 1'b0;
+    end else begin
+      hold_q <= func_hold;
+    end
+  end
+
+  assign macro_men = men && !hold_q;
+
+  // ==========================================================================
+  // Macro, idle for BIST addresses beyond its depth
+  // ==========================================================================
+  logic [15:0] macro_dout;
+  logic        bist_men_in_depth;
+  logic        bist_b_men_in_depth;
+
+  assign bist_men_in_depth   = bist_men && !bist_addr[8];
+  assign bist_b_men_in_depth = bist_b_ren && !bist_addr[8];
+
+  RM_IHPSG13_2P_256x16_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (macro_men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        (bm),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men_in_depth),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr[7:0]),
+    .A_BIST_DIN  ({16{bist_wdata}}),
+    .A_BIST_BM   ({16{1'b1}}),
+    .B_CLK       (b_clk),
+    .B_MEN       (b_men),
+    .B_WEN       (1'b0),
+    .B_REN       (b_ren),
+    .B_ADDR      (b_addr),
+    .B_DIN       (16'h0000),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        (16'h0000),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_en),
+    .B_BIST_MEN  (bist_b_men_in_depth),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (bist_b_men_in_depth),
+    .B_BIST_ADDR (bist_addr[7:0]),
+    .B_BIST_DIN  (16'h0000),
+    .B_BIST_BM   (16'h0000)
+  );
+
+  // ==========================================================================
+  // Capture registers
+  // ==========================================================================
+  // Port B is clocked from clk only while BIST_EN is high, so its BIST
+  // capture is clocked only after a BIST read of port B.
+  logic        bist_b_read_q;
+  logic        b_capture_clk;
+  logic [15:0] b_dout_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dout_q        <= '0;
+      bist_b_read_q <= 1'b0;
+    end else begin
+      dout_q        <= macro_dout;
+      bist_b_read_q <= bist_b_men_in_depth;
+    end
+  end
+
+  clock_gate u_b_capture_gate (
+    .clk         (clk),
+    .enable      (bist_b_read_q),
+    .test_enable (scan_en),
+    .gclk        (b_capture_clk)
+  );
+
+  always_ff @(posedge b_capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_dout_q <= '0;
+    end else begin
+      b_dout_q <= b_dout;
+    end
+  end
+
+  // ==========================================================================
+  // BIST collar
+  // ==========================================================================
+  bist_collar #(
+    .WIDTH (16)
+  ) u_collar (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (bist_clear),
+    .read_a     (bist_men_in_depth && bist_ren),
+    .read_b     (bist_b_men_in_depth),
+    .read_addr  (bist_addr),
+    .expect_bit (bist_expect),
+    .diag_addr  (bist_diag_addr),
+    .diag_mask  (bist_diag_mask),
+    .data_a     (dout_q),
+    .data_b     (b_dout_q),
+    .fail       (fail),
+    .fail_addr  (fail_addr)
+  );
+
+  // ==========================================================================
+  // Enables quiet around a BIST enable change
+  // ==========================================================================
+  logic bist_en_prev_q;
+  logic enable_prev_q;
+  logic enable_now;
+
+  assign enable_now = macro_men || b_men || bist_men_in_depth || bist_b_men_in_depth;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_prev_q <= 1'b0;
+      enable_prev_q  <= 1'b0;
+    end else begin
+      bist_en_prev_q <= bist_en;
+      enable_prev_q  <= enable_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && bist_en != bist_en_prev_q) begin
+      assert (!enable_prev_q && !enable_now);
+    end
+  end
+
+endmodule
