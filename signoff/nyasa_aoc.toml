@@ -44,3 +44,19 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [power]
 workload = "test=bist"
 mode     = "bist"
+sources.VDD = [["TopMetal2", 250.64, 1734.40], ["TopMetal2", 731.76, 1734.40], ["TopMetal2", 1212.88, 1734.40],
+               ["TopMetal2", 1694.00, 1734.40], ["TopMetal2", 2175.12, 1734.40], ["TopMetal2", 2656.24, 1734.40]]
+sources.VSS = [["TopMetal2", 250.64, 1784.40], ["TopMetal2", 731.76, 1784.40], ["TopMetal2", 1212.88, 1784.40],
+               ["TopMetal2", 1694.00, 1784.40], ["TopMetal2", 2175.12, 1784.40], ["TopMetal2", 2656.24, 1784.40]]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "mux-D scan flops and lockup latches are inserted and stitched by the flow after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches at the clock-domain changes of the scan chains"

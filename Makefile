@@ -1,0 +1,148 @@
+# ==============================================================================
+# Makefile  Build flow for nyasa_aoc
+# ==============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 8
+FLOW_VARIANT ?= base
+WORK_HOME    := build/flow
+
+include flow/config.mk
+
+RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+LOGS    = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+STAMPS  = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+OUTLINE = $(WORK_HOME)/outline.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
+       FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
+       OUTLINE_FILE=$(OUTLINE)
+
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+MODES    = func bist shift capture
+
+.PHONY: all synth floorplan place cts route finish ci-place check-floorplan \
+        report-place clean-flow bench ci-bench ci-early ci signoff FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+# Each stamp holds the hash of a stage's files and settings and is rewritten
+# only when that text changes, so a stage reruns on content, not on file times.
+SYNTH_FILES     = $(RTL_FILES) constraints/common.tcl constraints/flow.sdc
+SYNTH_VARS      = DESIGN_NAME PLATFORM SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL ABC_AREA \
+                  ABC_CLOCK_PERIOD_IN_PS SYNTH_MEMORY_MAX_BITS LIB_FILES ADDITIONAL_LEFS
+FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/supply_pins.tcl \
+                  flow/scan_replace.tcl flow/tracks.tcl flow/fastroute.tcl
+FLOORPLAN_VARS  = CORNERS SLOW_LIB_FILES FAST_LIB_FILES REMOVE_ABC_BUFFERS \
+                  MACRO_PLACE_HALO PLACE_PINS_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_FILES     = flow/scan_stitch.tcl flow/post_place.tcl
+PLACE_VARS      = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAIN_COUNT
+
+define stamp
+	@mkdir -p $(dir $@)
+	@{ $(foreach var,$(2),echo '$(var)=$($(var))';) sha256sum $(1) /dev/null; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(SYNTH_FILES),$(SYNTH_VARS))
+
+$(STAMPS)/floorplan.sum: FORCE
+	$(call stamp,$(FLOORPLAN_FILES),$(FLOORPLAN_VARS))
+
+$(STAMPS)/place.sum: FORCE
+	$(call stamp,$(PLACE_FILES),$(PLACE_VARS))
+
+# ------------------------------------------------------------------------------
+# Synthesis and outline
+# ------------------------------------------------------------------------------
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# The outline follows the synthesized area until CORE_SIZE freezes it
+$(OUTLINE): $(RESULTS)/1_synth.odb flow/outline.tcl FORCE
+	@mkdir -p $(dir $@)
+	CORE_SIZE="$(CORE_SIZE)" CORE_MARGIN_UM=$(CORE_MARGIN_UM) SYNTH_ODB=$< \
+	  OUTPUT=$@.new $(OPENROAD) flow/outline.tcl
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "outline changed"; fi
+
+# ------------------------------------------------------------------------------
+# Floorplan, grid and placement
+# ------------------------------------------------------------------------------
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(OUTLINE) $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+	$(ORFS) do-place
+
+# Placed timing by clock, lane-channel density and congestion, and a picture
+report-place: $(RESULTS)/3_place.odb
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+	  $(OPENROAD) flow/report_place.tcl > $(LOGS)/3_report_place.log
+	ODB=$< IMAGE=$(REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/save_layout.tcl > $(LOGS)/3_save_layout.log
+
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+cts: place
+	$(ORFS) do-cts
+
+route: cts
+	$(ORFS) do-route
+
+finish: route
+	$(ORFS) do-finish
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+check-floorplan: $(RESULTS)/3_place.odb
+	RESULTS=$(RESULTS) $(OPENROAD) flow/check_floorplan.tcl
+
+# Flow through placement, failing on unconstrained endpoints, unmatched
+# constraints, illegal macros and open supplies, then the floorplan targets
+ci-place: check-floorplan
+	for mode in $(MODES); do \
+	  MODE=$$mode RESULTS=$(RESULTS) $(OPENROAD) flow/check_place.tcl || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+SIGNOFF = signoff run signoff/nyasa_aoc.toml
+
+# Bench runs on the RTL, as sign-off builds them
+bench:
+	$(SIGNOFF) --only lock,design,bench
+
+# Bench and mutants; each signoff run empties its folder, so they share one run
+ci-bench:
+	$(SIGNOFF) --only lock,design,bench,mutants
+
+# Constraints and taps of every mode on the placed database
+ci-early: $(RESULTS)/3_place.odb
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb
+
+ci: ci-bench ci-place ci-early
+
+signoff: finish
+	$(SIGNOFF)
+
+clean-flow:
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(STAMPS) $(OUTLINE) \
+	  $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+
+FORCE:

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each run below was made with ``NUM_CORES=8`` from the project root. Records
+of the runs that decided something are listed beside them.
+
+1. Run table
+------------
+
+The table gives one row for each run.
+
+===================  =============  ========  ========  =========  ========  ===  =============  =========================
+Run                  Stage          WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area um2  Record
+===================  =============  ========  ========  =========  ========  ===  =============  =========================
+Development netlist  placement      n/a       n/a       n/a        0         n/a  939,498        ``floorplan_bringup.rst``
+Full RTL, first      synthesis      n/a       n/a       n/a        n/a       n/a  823,930        ``first_synthesis.rst``
+Full RTL, first      placement      -0.270    -1.056    -0.38      0         n/a  1,043,010      ``first_place.rst``
+Full RTL, trial 1    CTS, flow SDC  -9.016    -20.4     -0.224     n/a       n/a  n/a            ``cts_trial.rst``
+Full RTL, trial 2    CTS, flow SDC  -1.799    -3.4      +0.060     n/a       n/a  n/a            ``cts_trial.rst``
+===================  =============  ========  ========  =========  ========  ===  =============  =========================
+
+Placement timing is the ``func`` mode with ideal clocks, before hold repair.
+The CTS rows are the flow SDC's figures after repair, not sign-off's. DRC is not
+run before detailed routing.
