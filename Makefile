@@ -128,9 +128,9 @@ SIGNOFF = signoff run signoff/nyasa_aoc.toml
 bench:
 	$(SIGNOFF) --only lock,design,bench
 
-# Bench and mutants; each signoff run empties its folder, so they share one run
+# Bench, coverage and mutants; each signoff run empties its folder, so they share one run
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # Constraints and taps of every mode on the placed database
 ci-early: $(RESULTS)/3_place.odb

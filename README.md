@@ -63,7 +63,7 @@ Verilator and Icarus Verilog.
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
 | `make bench` | every bench run on the RTL, as sign-off builds it |
-| `make ci` | bench and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | bench, coverage and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make place`, `make report-place` | the flow through detailed placement, and its timing, channel density and picture |
 | `make signoff` | the flow to GDS and the full sign-off run |
 
