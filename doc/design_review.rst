@@ -136,8 +136,8 @@ Bench runs are named by their plusargs (``test=NAME``) in ``tb/nyasa_aoc_tb.sv``
      - medium
      - ``rst_n`` leaves the macro contents undefined and the host reloads
        them. Port B only reads, so ``pix_rst_n`` keeps both command sets.
-     - ``test=resets`` reloads after every ``rst_n`` and checks that sets
-       committed before ``pix_rst_n`` are still streamed.
+     - ``test=resets`` checks that no set is streamed after ``rst_n`` and
+       that a set committed before ``pix_rst_n`` is streamed after it.
    * - C5
      - A reset of one domain clears the other side's crossing state
        asynchronously under running logic, so two flops can disagree.

@@ -17,6 +17,8 @@ Full RTL, first      synthesis      n/a       n/a       n/a        n/a       n/a
 Full RTL, first      placement      -0.270    -1.056    -0.38      0         n/a  1,043,010      ``first_place.rst``
 Full RTL, trial 1    CTS, flow SDC  -9.016    -20.4     -0.224     n/a       n/a  n/a            ``cts_trial.rst``
 Full RTL, trial 2    CTS, flow SDC  -1.799    -3.4      +0.060     n/a       n/a  n/a            ``cts_trial.rst``
+Full RTL, 2676547    placement      -0.25     -0.25     -0.33      n/a       n/a  n/a            ``cts_route_trial.rst``
+Full RTL, 2676547    CTS, GRT       -1.546    -2.0      +0.060     136       n/a  n/a            ``cts_route_trial.rst``
 ===================  =============  ========  ========  =========  ========  ===  =============  =========================
 
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.
