@@ -66,9 +66,7 @@ The ports are listed below by interface. Directions are seen from the block.
 
 In functional use ``test_mode`` and ``scan_en`` are held at 0 and ``scan_clk``
 may be stopped. Every output is driven from a register, except ``scan_out``
-in the test modes, which comes from the last flip-flop of each chain, and
-``hrdata``, ``hreadyout`` and ``hresp``, which are registered one level inside
-the AHB slave.
+in the test modes, which comes from the last flip-flop of each chain.
 
 3 Clocks and resets
 ===================
@@ -327,8 +325,9 @@ The slave follows AHB-Lite with 32-bit data. Only word transfers (``hsize``
 of another size, or to a macro while BIST is active gets a two-cycle ERROR
 response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY.
 ``hreadyout`` is high in reset. A transfer whose address phase falls inside
-reset is ignored. Register accesses take no wait state. Macro writes take
-one wait state and macro reads two, plus any contention wait (section 7.3).
+reset is ignored. Register writes take no wait state and register reads one,
+because the read data is registered before ``hrdata``. Macro writes take one
+wait state and macro reads three, plus any contention wait (section 7.3).
 
 7.2 Memory map
 --------------

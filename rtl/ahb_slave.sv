@@ -91,13 +91,17 @@ module ahb_slave #(
   // Macro writes go out once the data phase has delivered hwdata, and reads
   // go out in the first data cycle. A bank that the lanes read in that cycle
   // makes the access wait one more cycle. The map and references never wait.
+  // Read data is registered before hrdata, so every read has one wait state
+  // for that register.
   typedef enum logic [2:0] {
     STATE_READY,
     STATE_ERROR,
     STATE_WRITE_DATA,
     STATE_WAIT,
     STATE_READ_ISSUE,
-    STATE_READ_CAPTURE
+    STATE_READ_CAPTURE,
+    STATE_READ_MEMORY,
+    STATE_READ_REGISTER
   } state_t;
 
   state_t     state_q;
@@ -121,10 +125,6 @@ module ahb_slave #(
   logic [2:0] reg_index_d;
   logic       reg_write_q;
   logic       reg_write_d;
-  logic       reg_read_q;
-  logic       reg_read_d;
-  logic       mem_read_q;
-  logic       mem_read_d;
   logic [31:0] wdata_q;
   logic [15:0] busy_next_all;
   logic        free_now_target;
@@ -146,8 +146,6 @@ module ahb_slave #(
     half_d      = half_q;
     reg_index_d = reg_index_q;
     reg_write_d = 1'b0;
-    reg_read_d  = 1'b0;
-    mem_read_d  = 1'b0;
 
     case (state_q)
       STATE_ERROR: begin
@@ -172,8 +170,8 @@ module ahb_slave #(
       end
 
       STATE_READ_CAPTURE: begin
-        state_d    = STATE_READY;
-        mem_read_d = 1'b1;
+        state_d     = STATE_READ_MEMORY;
+        hreadyout_d = 1'b0;
       end
 
       default: begin
@@ -195,7 +193,10 @@ module ahb_slave #(
         hresp_d     = 1'b1;
       end else if (decode_target == TARGET_REG) begin
         reg_write_d = hwrite;
-        reg_read_d  = !hwrite;
+        if (!hwrite) begin
+          state_d     = STATE_READ_REGISTER;
+          hreadyout_d = 1'b0;
+        end
       end else if (hwrite) begin
         state_d     = STATE_WRITE_DATA;
         hreadyout_d = 1'b0;
@@ -220,8 +221,6 @@ module ahb_slave #(
       half_q      <= 1'b0;
       reg_index_q <= '0;
       reg_write_q <= 1'b0;
-      reg_read_q  <= 1'b0;
-      mem_read_q  <= 1'b0;
     end else begin
       state_q     <= state_d;
       stall_q     <= !hreadyout_d;
@@ -234,8 +233,6 @@ module ahb_slave #(
       half_q      <= half_d;
       reg_index_q <= reg_index_d;
       reg_write_q <= reg_write_d;
-      reg_read_q  <= reg_read_d;
-      mem_read_q  <= mem_read_d;
     end
   end
 
@@ -408,6 +405,19 @@ module ahb_slave #(
     endcase
   end
 
-  assign hrdata = ({32{reg_read_q}} & reg_rdata) | ({32{mem_read_q}} & mem_rdata);
+  // Read data register, so that hrdata comes straight from a flop
+  logic [31:0] rdata_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_q <= '0;
+    end else if (state_q == STATE_READ_REGISTER) begin
+      rdata_q <= reg_rdata;
+    end else if (state_q == STATE_READ_MEMORY) begin
+      rdata_q <= mem_rdata;
+    end
+  end
+
+  assign hrdata = rdata_q;
 
 endmodule
