@@ -19,6 +19,7 @@ Full RTL, trial 1    CTS, flow SDC  -9.016    -20.4     -0.224     n/a       n/a
 Full RTL, trial 2    CTS, flow SDC  -1.799    -3.4      +0.060     n/a       n/a  n/a            ``cts_trial.rst``
 Full RTL, 2676547    placement      -0.25     -0.25     -0.33      n/a       n/a  n/a            ``cts_route_trial.rst``
 Full RTL, 2676547    CTS, GRT       -1.546    -2.0      +0.060     136       n/a  n/a            ``cts_route_trial.rst``
+Full RTL, 379ab93    placement      +0.22     0.00      -0.39      0         n/a  1,036,997      ``hrdata_register.rst``
 ===================  =============  ========  ========  =========  ========  ===  =============  =========================
 
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.

@@ -23,8 +23,8 @@ figure, with the run that gave it. Commits are those of this repository.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | -0.25 ns after placement, ideal clocks (`func` and `bist`) | `runs/cts_route_trial.rst`, 2676547 |
-| Pixel clock, TCK | 20 ns, 50 ns | met after placement | `runs/first_place.rst`, 11447fb |
+| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.22 ns after placement, ideal clocks (`func` and `bist`) | `runs/hrdata_register.rst`, 379ab93 |
+| Pixel clock, TCK | 20 ns, 50 ns | met after placement | `runs/hrdata_register.rst`, 379ab93 |
 | Loop latency | <= 150 cycles | 113 cycles | bench `test=workload`, 2676547 |
 | Commit period, back-to-back frames | <= 2,198 cycles | 2,134 cycles | bench `test=workload`, 2676547 |
 | Cells (specification's ceiling) | about 31,000 (62,000) | 44,551 without ABC buffers | `runs/first_synthesis.rst`, 11447fb |
@@ -32,7 +32,7 @@ figure, with the run that gave it. Commits are those of this repository.
 | Scan chains | 8, within one flop | 1,227 to 1,228 flops, 4 lockup latches | `runs/first_place.rst`, 11447fb |
 | BIST of all macros | within 50,000 cycles | three runs and readouts in 20,428 cycles (RTL) | bench `test=bist`, 2676547 |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | 11 of 11 runs; 98.7% lines, 97.6% branches; 27 of 30 and 17 of 20 | `make ci-bench`, 2676547 |
-| Timing in `shift`, `capture` | WNS >= 0 | +0.50 ns, +0.17 ns after placement, ideal clocks | `runs/cts_route_trial.rst`, 2676547 |
+| Timing in `shift`, `capture` | WNS >= 0 | +0.57 ns, +0.10 ns after placement, ideal clocks | `runs/hrdata_register.rst`, 379ab93 |
 | Routing | no overflow | 136 gcells over after the clock tree, stopped | `runs/cts_route_trial.rst`, 2676547 |
 | Static IR drop | <= 1.6% at the workload | not run | |
 | Hold buffers | < 10% of cell area | +1.1% of area under the flow SDC after the tree | `runs/cts_route_trial.rst`, 2676547 |
@@ -41,8 +41,8 @@ figure, with the run that gave it. Commits are those of this repository.
 ## Status
 
 The design is not signed off. The RTL, its specification and the bench are
-complete, and the design is placed on the planned floorplan within 5% of the
-clock period. Closed so far: the latency and throughput goals on the RTL, the
+complete, and the design is placed on the planned floorplan with setup met in
+all four modes at the slow corner (ideal clocks, before the tree). Closed so far: the latency and throughput goals on the RTL, the
 bench, coverage and mutant bars, and the floorplan, pin and scan-chain targets
 at placement. Open: global routing after the clock tree, which does not yet
 converge (`runs/cts_route_trial.rst`), detailed routing, every sign-off timing mode, power and IR drop, DRC and LVS, the
