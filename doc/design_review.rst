@@ -143,5 +143,9 @@ Bench runs are named by their plusargs (``test=NAME``) in ``tb/nyasa_aoc_tb.sv``
        asynchronously under running logic, so two flops can disagree.
      - medium
      - The peer reset is captured asynchronously in the local clock's
-       flops and applied through a synchronizer as a synchronous clear.
+       flops and applied through a synchronizer as a synchronous clear. The
+       request synchronizer of each handshake is still cleared directly by
+       the sender's reset, so that a request cut off by that reset cannot
+       arrive later. The flops behind it can see that clear between two
+       edges, which affects only the request that the reset cut off.
      - ``test=resets``, peer clock running and stopped.
