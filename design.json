@@ -3,6 +3,7 @@
   "files": [
     "rtl/ahb_slave.sv",
     "rtl/bist_collar.sv",
+    "rtl/bist_enable_check.sv",
     "rtl/booth_csa.sv",
     "rtl/cdc_handshake.sv",
     "rtl/cen_input.sv",

@@ -108,26 +108,11 @@ module sram_256x32 (
   // ==========================================================================
   // Enables quiet around a BIST enable change
   // ==========================================================================
-  logic bist_en_prev_q;
-  logic enable_prev_q;
-  logic enable_now;
-
-  assign enable_now = macro_men || bist_men_in_depth;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_en_prev_q <= 1'b0;
-      enable_prev_q  <= 1'b0;
-    end else begin
-      bist_en_prev_q <= bist_en;
-      enable_prev_q  <= enable_now;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n && bist_en != bist_en_prev_q) begin
-      assert (!enable_prev_q && !enable_now);
-    end
-  end
+  bist_enable_check u_enable_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .bist_en (bist_en),
+    .enable  (macro_men || bist_men_in_depth)
+  );
 
 endmodule
