@@ -25,3 +25,6 @@ Full RTL, 379ab93    placement      +0.22     0.00      -0.39      0         n/a
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.
 The CTS rows are the flow SDC's figures after repair, not sign-off's. DRC is not
 run before detailed routing.
+
+The bench, coverage and mutant results on the RTL, with the checks seen to
+fail on bad inputs, are in ``bench_and_mutants.rst``.
