@@ -34,10 +34,11 @@ capture    +0.17             +0.10             -0.39
    Total          2262238        683012           30.19%             0 /  0 /  0
 
 The lane channels stay under 45% and the placement-stage global route has no
-overflow. The ``make ci`` run on the commit before this change (a5db475), in
-a fresh clone with an empty HOME and six threads, passed in about 14
+overflow. ``make ci`` was run in a fresh clone with an empty HOME on the
+commit before this change (a5db475, six threads) and on commit 63158c4,
+which records this run (eight threads). Both passed in about 14 to 16
 minutes: bench, coverage, mutants, the flow through placement with its
-floorplan and constraint checks, and ``signoff run --early`` in all four
-modes. On this commit the bench, coverage and mutants were rerun and pass.
+floorplan and constraint checks (8 chains of 1,231 to 1,232 registers on
+63158c4), and ``signoff run --early`` in all four modes.
 
 Not run: the clock tree and global route on this netlist.
