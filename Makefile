@@ -42,13 +42,13 @@ FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/supply_pins
 FLOORPLAN_VARS  = CORNERS SLOW_LIB_FILES FAST_LIB_FILES REMOVE_ABC_BUFFERS \
                   MACRO_PLACE_HALO PLACE_PINS_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 PLACE_FILES     = flow/scan_stitch.tcl flow/post_place.tcl
-PLACE_VARS      = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAIN_COUNT
-CTS_FILES       = flow/post_cts.tcl flow/read_skew.tcl flow/clock_tree.tcl flow/clock_leaves.tcl \
+PLACE_VARS      = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAIN_COUNT CAP_MARGIN SLEW_MARGIN
+CTS_FILES       = flow/post_cts.tcl flow/read_skew.tcl flow/clock_tree.tcl flow/clock_leaves.tcl flow/clock_fixes.tcl \
                   flow/scan_clock_balance.tcl
 CTS_VARS        = CTS_ARGS PRE_CTS_TCL CLOCK_WIRE_LAYER SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN READ_SKEW_CELL \
                   SETUP_SLACK_MARGIN TNS_END_PERCENT
 GRT_FILES       = $(wildcard flow/pre_grt.tcl flow/post_grt.tcl)
-GRT_VARS        = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
+GRT_VARS        = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL CAP_MARGIN SLEW_MARGIN
 ROUTE_FILES     =
 ROUTE_VARS      = DETAILED_ROUTE_END_ITERATION FILL_CELLS
 
@@ -153,7 +153,7 @@ ECO_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_LOGS    = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_FROM   ?= $(RESULTS)/6_final.odb
 ECO_SPEF   ?= $(RESULTS)/spef
-ECO_FILES   = flow/eco.tcl flow/eco_clock.tcl flow/eco_scan.tcl flow/layer_rc.tcl
+ECO_FILES   = flow/eco.tcl flow/clock_fixes.tcl flow/eco_scan.tcl flow/layer_rc.tcl
 ECO_VARS    = ECO_FROM ECO_SPEF HOLD_SLACK_MARGIN ECO_REPAIR_DESIGN
 ECO_REPAIR_DESIGN ?= 0
 # The platform's list of cells kept out of repair

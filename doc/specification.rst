@@ -328,7 +328,15 @@ register tree by the builder. After the tree is built, every leaf net whose
 registers lie on both sides of a gap over 80 um is split, and each leaf
 buffer is placed at the centroid of its registers, so that no leaf wire
 crosses a bank row. Every gated net is buffered behind its clock gate by the
-tree builder. In the scan modes the ``pix_clk`` and ``tck`` trees are
+tree builder. The builder levels the macro pins with chains of delay
+buffers, which legalization scatters to both sides of a bank row, so, once
+the tree is built, every delay buffer is placed at the head of its chain,
+and delay buffers that drive a single load are taken out of each macro clock
+path that still arrives more than 0.3 ns after the mean, slowest first,
+until it is within 0.3 ns. Every clock
+buffer with more than 8 loads, the Liberty's fanout limit, is then cloned from
+its own input, each clone taking at most 8 of the loads, so that no path
+gains a level. In the scan modes the ``pix_clk`` and ``tck`` trees are
 shallower than the ``clk`` tree, so ``sg13g2_dlygate4sd3_1`` cells are
 placed in front of the scan input of ``u_pix_clk_mux`` and ``u_tck_mux``,
 their count set from the measured tree depths at both corners. The

@@ -103,12 +103,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/post_cts.tcl
 export READ_SKEW_CELL         = sg13g2_dlygate4sd3_1
 export HOLD_SLACK_MARGIN      = 0.06
+# Slew and capacitance repair aims below the limits: sign-off's slow corner
+# takes 1.12 times the nominal extracted capacitance, and on run D macro
+# read data nets extracted up to 1.36 times the global route's estimate
+# (78 to 87 fF against the macro pin's 64 fF)
+export CAP_MARGIN             = 30
+export SLEW_MARGIN            = 25
 export SETUP_SLACK_MARGIN     = 0.0
 export SKIP_REPORT_METRICS    = 1
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = flow/post_grt.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-source flow/eco_clock.tcl
+source flow/clock_fixes.tcl
 source flow/eco_scan.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach name [concat $::eco_clock_nets $::eco_scan_nets] {
+foreach name [concat $::clock_fix_nets $::eco_scan_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
         dict set touched $name $net

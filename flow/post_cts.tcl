@@ -11,6 +11,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# The tree builder's delay buffer chains are gathered at their heads, macro
+# clocks that they take past the register mean are trimmed back, and clock
+# buffers over the fanout limit are cloned (specification 6.4); repair and
+# legalization below take the new cells.
+set ::clock_fix_chains 1
+source flow/clock_fixes.tcl
+estimate_parasitics -placement
+
 # The scan branches are balanced against the built trees, and the port
 # budgets are then read once more from the new mean arrival.
 source flow/scan_clock_balance.tcl
