@@ -153,9 +153,10 @@ ECO_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_LOGS    = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_FROM   ?= $(RESULTS)/6_final.odb
 ECO_SPEF   ?= $(RESULTS)/spef
-ECO_FILES   = flow/eco.tcl flow/clock_fixes.tcl flow/eco_scan.tcl flow/layer_rc.tcl
-ECO_VARS    = ECO_FROM ECO_SPEF HOLD_SLACK_MARGIN ECO_REPAIR_DESIGN
+ECO_FILES   = flow/eco.tcl flow/clock_fixes.tcl flow/eco_scan.tcl flow/eco_ports.tcl flow/eco_drivers.tcl flow/layer_rc.tcl
+ECO_VARS    = ECO_FROM ECO_SPEF HOLD_SLACK_MARGIN ECO_REPAIR_DESIGN ECO_PORT_BUFFER
 ECO_REPAIR_DESIGN ?= 0
+ECO_PORT_BUFFER   ?= sg13g2_buf_2
 # The platform's list of cells kept out of repair
 ECO_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
@@ -180,7 +181,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_FROM) $(ECO_SPEF)/typ_1p20V_25C.spef $(STAMPS)
 	  SPEF_TYP=$(ECO_SPEF)/typ_1p20V_25C.spef \
 	  RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
-	  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) DONT_USE_CELLS="$(ECO_DONT_USE)" $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/6_eco.log
+	  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) DONT_USE_CELLS="$(ECO_DONT_USE)" $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/6_eco.log
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Picture of the final GDS for the README (runs/layout.png)

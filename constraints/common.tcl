@@ -215,6 +215,16 @@ if {$sdc_mode eq "flow"} {
     set_input_delay  {*}$at_scan_clk -min 0.0 $scan_inputs
     set_output_delay {*}$at_scan_clk -max [expr {0.4 * $scan_clk_period}] $scan_outputs
     set_output_delay {*}$at_scan_clk -min 0.0 $scan_outputs
+
+    # In shift and capture every port is budgeted against scan_clk, and the
+    # TAP's ports meet its falling-edge registers there, which leaves them
+    # half a period. The flow budgets them against scan_clk as well, beside
+    # their tck budgets, so that repair sees that half period (run E missed
+    # it at tdo_en by 0.136 ns in shift, with no repair having seen it).
+    set_input_delay  {*}$at_scan_clk -max [expr {0.4 * $scan_clk_period}] -add_delay $tap_inputs
+    set_input_delay  {*}$at_scan_clk -min 0.0 -add_delay $tap_inputs
+    set_output_delay {*}$at_scan_clk -max [expr {0.4 * $scan_clk_period}] -add_delay $tap_outputs
+    set_output_delay {*}$at_scan_clk -min 0.0 -add_delay $tap_outputs
 }
 
 # ------------------------------------------------------------------------------

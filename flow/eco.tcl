@@ -23,6 +23,27 @@ read_spef -corner typ  $::env(SPEF_TYP)
 # ------------------------------------------------------------------------------
 # Figures compared before and after the round
 # ------------------------------------------------------------------------------
+# Fanout misses are counted as sign-off counts them, without antenna diodes
+# (the report of this build counts the diodes, and its
+# sta::max_fanout_violation_count crashes in CheckFanouts)
+proc eco_fanout_violations {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]
+                && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                incr loads
+            }
+        }
+        if {$loads > 8} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc eco_figures {} {
     set figures [dict create]
     dict set figures setup_wns [sta::worst_slack -max]
@@ -31,14 +52,15 @@ proc eco_figures {} {
     dict set figures hold_tns  [sta::total_negative_slack -min]
     dict set figures slew      [sta::max_slew_violation_count]
     dict set figures cap       [sta::max_capacitance_violation_count]
+    dict set figures fanout    [eco_fanout_violations]
     return $figures
 }
 
 proc eco_print {label figures} {
-    puts [format "eco %-6s setup WNS %8.3f TNS %10.3f  hold WNS %8.3f TNS %10.3f  slew %5d  cap %5d" \
+    puts [format "eco %-6s setup WNS %8.3f TNS %10.3f  hold WNS %8.3f TNS %10.3f  slew %5d  cap %5d  fanout %5d" \
         $label [dict get $figures setup_wns] [dict get $figures setup_tns] \
         [dict get $figures hold_wns] [dict get $figures hold_tns] \
-        [dict get $figures slew] [dict get $figures cap]]
+        [dict get $figures slew] [dict get $figures cap] [dict get $figures fanout]]
 }
 
 set input_figures [eco_figures]
@@ -56,17 +78,23 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 source flow/clock_fixes.tcl
 source flow/eco_scan.tcl
+source flow/eco_ports.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Slew and capacitance repair is left out by default: on run D it buffered
-# 281 nets, among them long write data nets over the banks, whose reroute
-# broke antenna rules, and the diodes that mended them took the slew of 116
-# pins over the limit against 19 before the round
-if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-    repair_design -slew_margin 20 -cap_margin 20
+# Slew and capacitance misses on the extracted nets take larger drivers, and
+# repair_design runs only when ECO_REPAIR_DESIGN is set: with a margin of 20%
+# on run D it buffered 281 nets, whose reroute broke antenna rules, and the
+# diodes that mended them took 116 pins over the slew limit against 19; with
+# no margin on run E it mended a diode fanout that sign-off does not count
+# and left six bank pins over the slew limit (eco_drivers.tcl).
+source flow/eco_drivers.tcl
+eco_drivers_upsize [file join $::env(REPORTS_DIR) 6_eco_electrical.rpt]
+if {$::env(ECO_REPAIR_DESIGN)} {
+    repair_design
 }
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+eco_drivers_port_repeaters sg13g2_buf_8 200
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Only new and resized cells may move: with every cell free, legalization
@@ -103,7 +131,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach name [concat $::clock_fix_nets $::eco_scan_nets] {
+foreach name [concat $::clock_fix_nets $::eco_scan_nets $::eco_port_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
         dict set touched $name $net
@@ -202,7 +230,7 @@ foreach key {setup_wns hold_wns} {
         lappend worse $key
     }
 }
-foreach key {slew cap} {
+foreach key {slew cap fanout} {
     if {[dict get $result_figures $key] > [dict get $input_figures $key]} {
         lappend worse $key
     }
