@@ -146,7 +146,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # Repair with extracted parasitics, then the final views and GDS of the ECO
 # variant, which is the one signed off. ECO_FROM names the database repaired,
 # ECO_SPEF a folder of slow, fast and typical SPEF files, by default the
-# flow's own extraction at sign-off's corners.
+# flow's own extraction at sign-off's corners. The synthesized netlist and
+# the chain file are copied along, since sign-off reads both from the
+# variant it signs off.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
@@ -176,7 +178,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_FROM) $(ECO_SPEF)/typ_1p20V_25C.spef $(STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	cp $(dir $(ECO_FROM))scan_chains.txt $(ECO_RESULTS)/
+	cp $(dir $(ECO_FROM))scan_chains.txt $(dir $(ECO_FROM))1_2_yosys.v $(ECO_RESULTS)/
 	ECO_INPUT=$(ECO_FROM) SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef \
 	  SPEF_TYP=$(ECO_SPEF)/typ_1p20V_25C.spef \
 	  RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
