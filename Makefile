@@ -257,15 +257,27 @@ gatesim-layout: $(OWN_ODB)
 
 own-checks: reset-sim check-layout gatesim-layout
 
-# The ECO variant is the one signed off, unless the round fails its own
-# check against its input; the routed variant is then signed off as it is
+# Two ECO rounds follow the flow: the first on the flow's own extraction, the
+# second on sign-off's extraction of the first round's result (run E: the
+# first round met setup by 0.101 ns on its own extraction, and sign-off's
+# read one input path 1.4 ps short). A round that fails its own check leaves
+# the variant before it, and the variant left is signed off in full with
+# --record, then the project's own checks run on it.
+VARIANT_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)
+
 signoff: finish
+	variant=$(FLOW_VARIANT); \
 	if $(MAKE) eco; then variant=$(ECO_VARIANT); else \
-	  echo "signoff: the ECO round failed, signing off $(FLOW_VARIANT)"; variant=$(FLOW_VARIANT); fi; \
-	  results=$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$$variant; \
-	  signoff run signoff/nyasa_aoc.toml -D variant=$$variant --record; status=$$?; \
-	  $(MAKE) own-checks OWN_ODB=$$results/6_final.odb \
-	    OWN_LOGS=$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$$variant || status=1; exit $$status
+	  echo "signoff: ECO round 1 failed, keeping $$variant"; fi; \
+	extraction=build/signoff/$$variant.extraction; \
+	signoff run signoff/nyasa_aoc.toml -D variant=$$variant --only parasitics --out $$extraction; \
+	test -s $$extraction/parasitics/typ_1p20V_25C.spef || { echo "signoff: no extraction of $$variant"; exit 1; }; \
+	if $(MAKE) -o $(VARIANT_RESULTS)/$$variant/6_final.odb -o $(VARIANT_RESULTS)/$$variant/6_final.gds eco \
+	     FLOW_VARIANT=$$variant ECO_SPEF=$$extraction/parasitics; then variant=$${variant}_eco; else \
+	  echo "signoff: ECO round 2 failed, keeping $$variant"; fi; \
+	signoff run signoff/nyasa_aoc.toml -D variant=$$variant --record; status=$$?; \
+	$(MAKE) own-checks OWN_ODB=$(VARIANT_RESULTS)/$$variant/6_final.odb \
+	  OWN_LOGS=$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$$variant || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(STAMPS) $(OUTLINE) \

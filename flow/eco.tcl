@@ -13,12 +13,17 @@ foreach lib $::env(TYP_LIB_FILES)  { read_liberty -corner typ $lib }
 read_db $::env(ECO_INPUT)
 source flow/layer_rc.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+# The parasitics go in before the constraints, as sign-off reads them: the
+# port budgets count from the register nearest the mean clock arrival, which
+# the SDC picks when it is read. Read first, it was picked on arrivals
+# without wires, and on run E an AHB input path that the round saw 0.1 ns
+# clear missed by 1.4 ps at sign-off.
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 read_spef -corner typ  $::env(SPEF_TYP)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
 # Figures compared before and after the round

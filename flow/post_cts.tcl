@@ -5,9 +5,12 @@
 source flow/clock_leaves.tcl
 source flow/read_skew.tcl
 
-# The port delays count from the mean clock arrival, which exists only once
-# the tree is built, so the constraints are read again before repair.
+# The port delays count from the register nearest the mean clock arrival,
+# which exists only once the tree is built, so the constraints are read
+# again before repair, each time after the wires are estimated, as sign-off
+# reads its parasitics before its constraints.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
@@ -22,6 +25,7 @@ estimate_parasitics -placement
 # The scan branches are balanced against the built trees, and the port
 # budgets are then read once more from the new mean arrival.
 source flow/scan_clock_balance.tcl
+estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 

@@ -109,3 +109,43 @@ so no repair had seen that half-period path; it does now
 chains' end flip-flops by the stitch, after the floorplan had buffered the
 ports. Run D failed the same ``port_buffers`` item on 10 scan ports; its
 pending row left it out, which is corrected here.
+
+4. ECO round
+------------
+
+``make eco FLOW_VARIANT=v4`` ran on run E's routed database with the flow's
+own extraction, scaled to sign-off's corners (``flow/eco.tcl``, 23 minutes,
+8 threads). The build's placement and routing were kept with ``make -o``
+on ``6_final.odb`` and ``6_final.gds``, since the SDC change of commit
+3086e34 would otherwise have restarted the build from synthesis. The SDC is
+read at every stage, so the round repairs against the new TAP budget.
+
+- Clock fixes: nothing to trim or split (the tree step had done both).
+- Port buffers (``flow/eco_ports.tcl``): ``scan_in[0]`` and
+  ``scan_out[1,3,4,5,6]``, the six ports that sign-off listed.
+- Driver upsizing (``flow/eco_drivers.tcl``): the ``sg13g2_nor2_1`` that
+  drives bank 10's ``A_WEN`` over 650 um became a ``sg13g2_nor2_2``.
+- ``repair_timing``: 6 cells upsized for setup, 161 hold buffers on 149
+  endpoints; ``tdo_en`` stayed short (RSZ-0062, makeBufferedNet failed), so
+  a ``sg13g2_buf_8`` repeater went next to its flip-flop, for the port
+  buffer alone.
+- Route: 340 nets routed again, 0 violations; two antenna rounds (layer
+  jumpers mended none of 4 nets, then 5 diodes), 0 antenna nets left.
+
+A first attempt at this round used ``repair_design`` with no margin and
+failed its own check: ``repair_design`` mended a fanout of diodes, which
+sign-off does not count, with a ``sg13g2_buf_1`` driving six ``A_BM`` pins
+of banks 2 and 5, 490 um apart, and left them 0.07 ns over the slew limit
+(slew 7 pins against 1). That is why the round now upsizes drivers instead.
+
+.. code-block:: text
+
+   eco input  setup WNS   -0.236 TNS     -0.317  hold WNS   -0.022 TNS     -0.209  slew     1  cap     0  fanout     0
+   eco result setup WNS    0.101 TNS      0.000  hold WNS    0.045 TNS      0.000  slew     0  cap     0  fanout     0
+   eco: 0 router violations, 0 antenna nets
+   eco: result no worse than its input
+
+The round's figures are its own extraction with the flow SDC, which holds
+the functional and scan budgets in one session; they are not sign-off's.
+Standard-cell area (fillers and macros aside): run D 1,101,691 um2, run E
+1,116,326 um2, after the ECO 1,119,097 um2.
