@@ -29,22 +29,22 @@ streamer and the TAP.
 
 .. table:: Units
 
-   ================= ====================================================== ==========
-   Unit              Function                                               Clock
-   ================= ====================================================== ==========
-   ``cen_input``     link registers at the west pins, throttled ready       clk
-   ``index_unit``    pupil shift, bounds, map lookup, frame closing         clk
-   ``slope_unit``    reference lookup, subtraction, saturation              clk
-   ``slope_queue``   queue of subaperture, slopes and last-of-frame bit     clk
-   ``mac_sequencer`` step issue, bank addresses, drain and commit control   clk
-   ``mac_lane`` x 8  coefficient select, multiplier, 12 accumulators, drain clk
-   ``coef_bank`` x 12 512 x 64 matrix bank with host port arbitration       clk
-   ``output_unit``   scale, round, clamp, command writes, buffer handover   clk
-   ``pix_streamer``  line-sync requests, streams the granted half           pix_clk
-   ``ahb_slave``     AHB-Lite decode, registers, macro access               clk
-   ``mbist_ctrl``    March C- engine for all macros                         clk
-   ``jtag_tap``      IEEE 1149.1 controller and BIST data registers         tck
-   ================= ====================================================== ==========
+   ================== ====================================================== ==========
+   Unit               Function                                               Clock
+   ================== ====================================================== ==========
+   ``cen_input``      link registers at the west pins, throttled ready       clk
+   ``index_unit``     pupil shift, bounds, map lookup, frame closing         clk
+   ``slope_unit``     reference lookup, subtraction, saturation              clk
+   ``slope_queue``    queue of subaperture, slopes and last-of-frame bit     clk
+   ``mac_sequencer``  step issue, bank addresses, drain and commit control   clk
+   ``mac_lane`` x 8   coefficient select, multiplier, 12 accumulators, drain clk
+   ``coef_bank`` x 12 512 x 64 matrix bank with host port arbitration        clk
+   ``output_unit``    scale, round, clamp, command writes, buffer handover   clk
+   ``pix_streamer``   line-sync requests, streams the granted half           pix_clk
+   ``ahb_slave``      AHB-Lite decode, registers, macro access               clk
+   ``mbist_ctrl``     March C- engine for all macros                         clk
+   ``jtag_tap``       IEEE 1149.1 controller and BIST data registers         tck
+   ================== ====================================================== ==========
 
 The size parameter is ``LANES``, the number of MAC lanes. It must divide the
 96 actuators, and the accepted range is 8 to 12, so 8 and 12 are its legal
@@ -173,14 +173,14 @@ hookup and the BIST collar. ``A_DLY`` and ``B_DLY`` are tied to 1.
 
 .. table:: Macros
 
-   ================ ===================================== ============== =====================
-   Instance         Macro                                 Size (um)      Use
-   ================ ===================================== ============== =====================
-   u_bank 0 to 11   RM_IHPSG13_1P_512x64_c2_bm_bist       784.48 x 191.34 matrix, 2,048 each
-   u_map            RM_IHPSG13_1P_256x16_c2_bm_bist       236.8 x 118.78  pupil map
-   u_ref            RM_IHPSG13_1P_256x32_c2_bm_bist       416.64 x 118.78 references
-   u_cmd            RM_IHPSG13_2P_256x16_c2_bm_bist       419.95 x 136.97 command buffers
-   ================ ===================================== ============== =====================
+   ================ ===================================== ================ =====================
+   Instance         Macro                                 Size (um)        Use
+   ================ ===================================== ================ =====================
+   u_bank 0 to 11   RM_IHPSG13_1P_512x64_c2_bm_bist       784.48 x 191.34  matrix, 2,048 each
+   u_map            RM_IHPSG13_1P_256x16_c2_bm_bist       236.8 x 118.78   pupil map
+   u_ref            RM_IHPSG13_1P_256x32_c2_bm_bist       416.64 x 118.78  references
+   u_cmd            RM_IHPSG13_2P_256x16_c2_bm_bist       419.95 x 136.97  command buffers
+   ================ ===================================== ================ =====================
 
 The macros take 1.94 mm2 in total. The 512 x 64 read takes about 6.5 ns at the
 slow corner, so its output goes straight into a register at the pins with no

@@ -30,6 +30,12 @@ Run D, 583a99c       GRT, flow SDC  -0.281    -8.6      +0.060     0         n/a
 Run D, 583a99c       GDS, sign-off  -0.348    -11.71    -0.102     0         0    1,101,691      ``eight_lane_pass.rst``
 Run D, ECO round 1   ECO, own STA   +0.169    0.00      -0.006     n/a       0    n/a            ``eight_lane_pass.rst``
 Run D, ECO round 3   ECO, own STA   +0.209    0.00      -0.001     n/a       0    n/a            ``eight_lane_pass.rst``
+Run E, c1bb9c3       GRT, flow SDC  +0.039    0.0       +0.060     0         n/a  n/a            ``closure_pass.rst``
+Run E, c1bb9c3       GDS, sign-off  -0.136    -0.14     -0.022     0         0    1,116,326      ``closure_pass.rst``
+Run E, ECO round 1   ECO, own STA   +0.101    0.00      +0.045     n/a       0    1,119,097      ``closure_pass.rst``
+Run E, ECO round 1   GDS, sign-off  -0.001    -0.001    met        0         0    1,119,097      ``closure_pass.rst``
+Run E, ECO round 2   ECO, own STA   +0.025    0.00      +0.059     n/a       0    1,119,378      ``closure_pass.rst``
+Run E, ECO round 2   GDS, sign-off  +0.032    0.00      +0.010     0         0    1,119,378      ``closure_pass.rst``
 ===================  =============  ========  ========  =========  ========  ===  =============  =========================
 
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.
@@ -43,7 +49,12 @@ bank-array stages, one set per bank, which was taken through global route
 only, because its area put the die outside its goal. The ECO row is the
 round's own timing after its extraction (slow and fast corners scaled as
 sign-off scales them); round 1 failed its no-worse check on slew and round
-3 on two capacitance pins, so neither database is used.
+3 on two capacitance pins, so neither database is used. Run E's sign-off
+rows give the worst over every mode and corner; its first row is the timing
+check alone (``--only``), whose worst setup is ``tdo_en`` in the scan modes,
+the round 1 row the full run, whose one miss is the AHB input path of
+``closure_pass.rst`` section 4, and the round 2 row the full run that gave
+SIGNOFF PASS (``build/signoff/fullE2``).
 
 The wire estimate against extraction is recorded in ``rc_calibration.rst``
 (run C, fit) and ``eight_lane_pass.rst`` (run D, check), and the clock plan

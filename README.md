@@ -12,69 +12,71 @@ OpenROAD-flow-scripts.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed GDS of run D (twelve 512 x 64 banks in four rows
-with the eight lanes in the two channels between them, the map, references
-and command memory along the south edge, and the TopMetal1 and TopMetal2
-grid over all).
+The picture is the routed GDS of run E after its second ECO round (twelve
+512 x 64 banks in four rows with the eight lanes in the two channels between
+them, the map, references and command memory along the south edge, and the
+TopMetal1 and TopMetal2 grid over all).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run that gave it. Commits are those of this repository. Run
-D is the 8-lane design (RTL and flow of 583a99c) taken to a routed GDS and
-signed off in every mode; `runs/eight_lane_pass.rst` compares it with run C,
-the last 12-lane run.
+E is the 8-lane design (RTL of 583a99c) rebuilt from placement with the flow
+of c1bb9c3 and taken through two ECO rounds (3086e34, then 9656a60) on the
+routed database; its full sign-off is `build/signoff/fullE2`, and
+`runs/closure_pass.rst` records it against run D (`runs/eight_lane_pass.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | -0.348 ns in `func` and `bist` (76 endpoints, TNS -11.7 ns), all in the read captures of banks 3 and 6 | run D, 583a99c |
-| Hold, every mode and corner | WNS >= 0 | -0.102 ns at fast (3 endpoints, pins of bank 3) | run D, 583a99c |
-| Recovery, removal, output hold in scan modes | WNS >= 0 | met | run D, 583a99c |
-| Pixel clock, TCK | 20 ns, 50 ns | met | run D, 583a99c |
+| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.032 ns in `func` and `bist` (+0.201 ns in `shift` and `capture`) | run E, ECO round 2, 9656a60 |
+| Hold, every mode and corner | WNS >= 0 | +0.010 ns at fast in `shift` and `capture` (+0.060 ns in `func` and `bist`) | run E, ECO round 2, 9656a60 |
+| Recovery, removal, output setup and hold in every mode | WNS >= 0 | met | run E, ECO round 2, 9656a60 |
+| Pixel clock, TCK | 20 ns, 50 ns | met | run E, ECO round 2, 9656a60 |
 | Loop latency | <= 150 cycles | 114 cycles | bench `test=workload`, 583a99c |
 | Commit period, back-to-back frames | <= 3,222 cycles at 8 lanes | 3,178 cycles | bench `test=workload`, 583a99c |
 | Cells (specification's estimate) | about 31,000 | 38,284 without ABC buffers (47,674 with the 9,390 ABC buffers that the floorplan removes) | synthesis, 583a99c |
-| Outline | 1.6:1 from 53%, die 5.00 to 5.15 mm2 | core 2,839.20 x 1,776.60 um, 52.9%, die 5.138 mm2 | run D, 583a99c |
-| Scan chains | 8, within one flop | 8 chains of 1,163 registers, 4 lockup latches; all shift as listed on the routed netlist | run D, `tests/gatesim` |
-| BIST of all macros | within 50,000 cycles | 5,406 cycles on the routed netlist, every macro passes | run D, `tests/gatesim` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | 11 of 11 runs; coverage and both mutant bars pass | run D, 583a99c |
-| Clock-pin slew, scan_clk port skew | 150 ps, 0.6 ns | met | run D, 583a99c |
-| Slew, capacitance, fanout | Liberty's limits | 19 slew and 33 capacitance pins (slow), 48 clock buffer pins at a fanout of 16 | run D, 583a99c |
-| Hold buffers | < 10% of cell area | 2.71% | run D, `flow/check_layout.tcl` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | run D, `flow/check_layout.tcl` |
-| Routing, antennas, LVS, equivalence | clean | pass | run D, 583a99c |
-| Static IR drop | <= 1.6% at the heavier workload | 0.44% VSS, 0.43% VDD at all-bank BIST (97.0 mW; reconstruction 82.0 mW) | run D, `--only power,ir` with the corrected supply points, da41cee |
-| Crossings | every crossing a listed scheme | one miss: chain 7 passes from a synchronizer's first stage into a lockup latch | run D, da41cee |
-| DRC | clean | no marker in any rule group of the kit's deck (density not checked) | run D, 583a99c |
-| Goals | die area, bench figures | all four pass | run D, 583a99c |
+| Outline | 1.6:1 from 53%, die 5.00 to 5.15 mm2 | core 2,839.20 x 1,776.60 um, 52.9%, die 5.138 mm2 | run E, 583a99c |
+| Macro clock pins | within 0.3 ns after the register mean | 0.36 ns before to 0.18 ns after (run D: up to 1.13 ns after) | run E, c1bb9c3 |
+| Scan chains | 8, within one flop | 8 chains of 1,163 registers, 4 lockup latches; all shift as listed on the routed netlist | run E, ECO round 2, `tests/gatesim` |
+| BIST of all macros | within 50,000 cycles | 5,406 cycles on the routed netlist, every macro passes | run E, ECO round 2, `tests/gatesim` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | 17 of 17 bench items; coverage and both mutant bars pass (survivors argued in `runs/bench_and_mutants.rst`) | run E, ECO round 2, 9656a60 |
+| Clock-pin slew, port skew | 150 ps; 0.5, 0.6 and 1.5 ns | 42 ps; worst port skew 0.27 ns (`clk`) | run E, ECO round 2, 9656a60 |
+| Slew, capacitance, fanout | Liberty's limits | met at every corner | run E, ECO round 2, 9656a60 |
+| Port buffers | every signal port | met (six scan ports buffered by the ECO) | run E, ECO round 2, 9656a60 |
+| Hold buffers | < 10% of cell area | 3.13% | run E, ECO round 2, `flow/check_layout.tcl` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | run E, ECO round 2, `flow/check_layout.tcl` |
+| Routing, antennas, LVS, equivalence | clean | pass | run E, ECO round 2, 9656a60 |
+| Static IR drop | <= 1.6% at the heavier workload | 0.43% (5.2 mV) at all-bank BIST, 96.8 mW | run E, ECO round 2, 9656a60 |
+| Crossings | every crossing a listed scheme | met | run E, ECO round 2, 9656a60 |
+| DRC | clean | no marker in any rule group of the kit's deck (density not checked) | run E, ECO round 2, 9656a60 |
+| Goals | die area, bench figures | all four pass | run E, ECO round 2, 9656a60 |
 
 ## Status
 
-The design is not signed off. Run D closed, against run C, the clock
-targets (latency, clock-pin slew, scan_clk port skew), recovery and removal,
-output hold in the scan modes, and almost all of setup, hold, slew and
-capacitance. What fails on run D is listed in `signoff/pending` with its
-figure: setup and hold at the read captures and pins of banks 3 and 6,
-whose clock pins the tree builder delays 1 ns past the register mean; slew
-on nets loaded with antenna diodes, capacitance at macro outputs, and a
-fanout of 16 on 48 clock buffers; and one crossing, where chain 7 passes
-from a synchronizer's first stage into a lockup latch. Two configuration
-items of the full run were fixed after it and checked again on the same
-layout: the IR check's supply points, which still named the 12-lane pins,
-and the BIST busy level, which now carries the name of the register that
-synthesis merges it into. The ECO round (`make eco`) trims the late macro
-clocks, splits the clock fanout and reorders that chain on the routed
-database. In its best of three rounds it met setup (+0.209 ns) and left hold
-1 ps short, but it failed its own no-worse check by two capacitance pins,
-so its database is not used (`runs/eight_lane_pass.rst` section 5).
+The design is signed off: `signoff run` gave SIGNOFF PASS on run E after
+its second ECO round, with every check that applies passing in `func`,
+`shift`, `capture` and `bist` at every corner (29 passed; frozen, rebuilt,
+levels, faults and record do not apply), and `signoff/pending` is empty.
+The project's own checks passed on the same database: layout targets, scan
+shift and BIST on the routed netlist, and the four-state reset simulation.
 
-Sections 1 to 4 of the closure plan are in: 8 lanes, the register stages
-across the bank array (specification 5.1), the regional reset stages and
-resets held in scan (6.3), the clock plan (6.4) and the wire RC fitted to
-extraction (`runs/rc_calibration.rst`, within 7% on the 50 longest nets of
-run D). `make signoff` signs off the ECO variant of the build when its round
-passes, and the routed variant otherwise; it has not yet been run from a
-clean checkout.
+What closed it against run D: the tree builder's delay-buffer chains are
+gathered at their heads, so no macro clock crosses a bank row (bank 3's
+`A_CLK` went from 1.13 ns after the register mean to 0.36 ns before it);
+clock buffers over the fanout limit are cloned; repair runs again after the
+antenna diodes and with margins for the slow corner's capacitance scale;
+the stitch keeps synchronizer first stages away from lockup latches; and
+the scripted ECO stage buffers the scan ports, upsizes the drivers of slew
+misses, adds a repeater at `tdo_en` and repairs hold on the extracted
+layout (`runs/closure_pass.rst`).
+
+Open: run E was built in steps (placement to GDS at c1bb9c3, ECO round 1
+at 3086e34, round 2 at 9656a60), so the signed-off layout is not exactly
+what one `make signoff` on a clean checkout of 9656a60 builds. That clean
+build was started on a fresh clone; it reached the end of both ECO rounds
+with no miss in either round's own check (setup +0.117 ns, hold +0.059 ns,
+no slew, capacitance or fanout miss), and its full sign-off had not ended
+when this was written (`runs/closure_pass.rst` section 7).
 
 The RTL is frozen at commit 583a99c with `LANES` = 8, the count whose trial
 synthesis lay nearest the estimate of 31,000 cells; it is set once in
@@ -82,6 +84,7 @@ synthesis lay nearest the estimate of 31,000 cells; it is set once in
 733,725 um2 without the ABC buffers (9,304 registers), and the fifteen
 macros 1,936,365 um2. At 53% starting utilization and 1.6:1 they give a core
 of 2,839.20 x 1,776.60 um and a die of 2,859.36 x 1,796.76 um (5.138 mm2).
+After routing and both ECO rounds the standard cells take 1,119,378 um2.
 
 ## Tools
 
