@@ -101,7 +101,7 @@ Verilator, Icarus Verilog and KLayout's Python module (for the picture).
 | `make ci` | bench, coverage and mutants, the four-state reset simulation, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make place`, `make report-place` | the flow through detailed placement, and its timing, channel density and picture |
 | `make grt`, `make route`, `make finish` | the flow through global route, detailed route, and the final database and GDS |
-| `make signoff` | the flow to GDS and its ECO round, the full sign-off run with `--record`, and the project's own checks |
+| `make signoff` | the flow to GDS, ECO round 1 on the flow's extraction and round 2 on sign-off's, the full sign-off run with `--record`, and the project's own checks |
 | `make reset-sim`, `make check-layout`, `make gatesim-layout` | the own checks: four-state reset simulation, layout targets, scan shift and BIST on the routed netlist |
 | `make eco` | the ECO round on the routed database, with the flow's extraction or `ECO_SPEF=DIR` |
 | `make views`, `make picture` | LEF, Liberty per corner, netlist, SPEF and SDC; the GDS picture |
