@@ -229,5 +229,9 @@ no router violation (global route after repair: setup +0.014 ns, hold
 driver upsizing takes one drive step, and the ``A_DIN`` pins of bank 10 on
 two ``fanout`` buffers of ``post_grt.tcl`` needed two); round 2, on
 sign-off's extraction, left setup +0.117 ns, hold +0.059 ns and no slew,
-capacitance or fanout miss. Its full sign-off was still running when this
-record was written, so a clean-checkout SIGNOFF PASS is not shown here.
+capacitance or fanout miss. Its full sign-off then gave SIGNOFF PASS: 28
+checks passed, DRC (7,292 s, no marker, density not checked) and LVS
+included, setup +0.117 ns and hold +0.033 ns; lock read not applicable,
+since the clone had no lock beside it. ``make own-checks`` passed on its
+database (reset simulation, layout targets, scan and BIST on the routed
+netlist).
