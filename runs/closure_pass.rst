@@ -220,18 +220,18 @@ Run E was built in steps: placement to GDS with the flow of c1bb9c3, round
 the SDC change), round 2 with that of 9656a60, which also reorders the
 constraint read after the tree. A clean checkout of 9656a60 therefore does
 not rebuild run E's layout exactly: its tree step reads the wire estimate
-before the SDC and its global route sees the TAP budgets. To see how far one ``make signoff`` goes from a
-clean checkout, a fresh clone of 9656a60 ran it with ``NUM_CORES=6``
-(``/var/cache/clean-E``, outside the repository). Its flow reached GDS with
-no router violation (global route after repair: setup +0.014 ns, hold
-+0.060 ns on the flow SDC); ECO round 1 went from setup -0.045 ns, hold
--0.011 ns and 4 slew pins to +0.117 ns, +0.060 ns and 3 slew pins (its
+before the SDC and its global route sees the TAP budgets. To see how far
+one ``make signoff`` goes from a clean checkout, a fresh clone of 9656a60,
+outside this working copy, ran it with ``NUM_CORES=6``. Its flow reached
+GDS with no router violation (global route after repair: setup +0.014 ns,
+hold +0.060 ns on the flow SDC); ECO round 1 went from setup -0.045 ns,
+hold -0.011 ns and 4 slew pins to +0.117 ns, +0.060 ns and 3 slew pins (its
 driver upsizing takes one drive step, and the ``A_DIN`` pins of bank 10 on
 two ``fanout`` buffers of ``post_grt.tcl`` needed two); round 2, on
 sign-off's extraction, left setup +0.117 ns, hold +0.059 ns and no slew,
 capacitance or fanout miss. Its full sign-off then gave SIGNOFF PASS: 28
 checks passed, DRC (7,292 s, no marker, density not checked) and LVS
-included, setup +0.117 ns and hold +0.033 ns; lock read not applicable,
-since the clone had no lock beside it. ``make own-checks`` passed on its
-database (reset simulation, layout targets, scan and BIST on the routed
-netlist).
+included, setup +0.117 ns and hold +0.033 ns; the lock check found no lock
+to compare the limits against in that clone and did not apply. ``make
+own-checks`` passed on its database (reset simulation, layout targets, scan
+and BIST on the routed netlist).

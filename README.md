@@ -74,8 +74,8 @@ Run E was built in steps (placement to GDS at c1bb9c3, ECO round 1 at
 3086e34, round 2 at 9656a60), so one `make signoff NUM_CORES=6` was also run
 on a fresh clone of 9656a60: it gave SIGNOFF PASS as well (28 passed, DRC
 and LVS included; setup +0.117 ns, hold +0.033 ns), and the own checks
-passed on its database. The lock check read not applicable there, since
-that clone had no lock beside it (`runs/closure_pass.rst` section 7).
+passed on its database. The lock check found no lock to compare the limits
+against in that clone and did not apply (`runs/closure_pass.rst` section 7).
 
 The RTL is frozen at commit 583a99c with `LANES` = 8, the count whose trial
 synthesis lay nearest the estimate of 31,000 cells; it is set once in
