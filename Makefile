@@ -25,7 +25,7 @@ MODES    = func bist shift capture
 
 .PHONY: all synth floorplan place cts grt route finish views ci-place check-floorplan \
         report-place eco picture clean-flow bench ci-bench ci-early ci signoff reset-sim check-layout \
-        gatesim-layout own-checks FORCE
+        gatesim-layout gatesim-faults own-checks FORCE
 
 all: place
 
@@ -193,16 +193,30 @@ picture: $(RESULTS)/6_final.gds
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# LEF, Liberty for each corner, netlist, SPEF and the functional SDC
-VIEWS = $(WORK_HOME)/views
+# GDS, LEF, netlist, chain file, and for each corner the SPEF and a Liberty
+# timing model of the functional mode, with the SDC of every mode. Built for
+# FLOW_VARIANT, which make signoff sets to the variant it signed off.
+VIEWS = build/views
 
-views: $(RESULTS)/6_final.gds
-	for corner in slow fast typ; do \
+views: $(RESULTS)/6_final.gds $(RESULTS)/spef/typ_1p20V_25C.spef
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/spef/slow_1p08V_125C.spef $(VIEWS)/nyasa_aoc_slow.spef
+	cp $(RESULTS)/spef/typ_1p20V_25C.spef $(VIEWS)/nyasa_aoc_typ.spef
+	cp $(RESULTS)/spef/fast_1p32V_m40C.spef $(VIEWS)/nyasa_aoc_fast.spef
+	for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(SLOW_LIB_FILES)";; fast) libs="$(FAST_LIB_FILES)";; typ) libs="$(TYP_LIB_FILES)";; esac; \
-	  CORNER=$$corner LIBS="$$libs" RESULTS=$(RESULTS) VIEWS=$(VIEWS) SDC=constraints/func.sdc \
+	  CORNER=$$corner LIBS="$$libs" ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
 	    $(OPENROAD) flow/write_views.tcl > $(LOGS)/7_views_$$corner.log || exit 1; \
 	done
-	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(VIEWS)/
+	for mode in $(MODES); do \
+	  MODE=$$mode LIBS="$(SLOW_LIB_FILES)" ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
+	    $(OPENROAD) flow/write_views.tcl > $(LOGS)/7_views_$$mode.log || exit 1; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEWS)/nyasa_aoc.v
+	cp $(RESULTS)/6_final.gds $(VIEWS)/nyasa_aoc.gds
+	cp $(RESULTS)/scan_chains.txt $(VIEWS)/nyasa_aoc_scan_chains.txt
+	ls -l $(VIEWS)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -255,14 +269,23 @@ check-layout: $(OWN_ODB)
 gatesim-layout: $(OWN_ODB)
 	tests/gatesim/run.sh --odb $<
 
-own-checks: reset-sim check-layout gatesim-layout
+# BIST with one stuck cell in a macro of each type (512x64, 256x16, 256x32
+# and the two-port 256x16), each of which must be reported failing at its word
+GATESIM_FAULTS = 6:0x15b:50:0 12:0x3c:9:1 13:0xe2:30:0 14:0x81:3:1
+
+gatesim-faults: $(OWN_ODB)
+	tests/gatesim/run.sh --odb $< --work build/tests/gatesim_faults --only bist --simulator icarus \
+	  $(foreach fault,$(GATESIM_FAULTS),--fault $(fault))
+
+own-checks: reset-sim check-layout gatesim-layout gatesim-faults
 
 # Two ECO rounds follow the flow: the first on the flow's own extraction, the
 # second on sign-off's extraction of the first round's result (run E: the
 # first round met setup by 0.101 ns on its own extraction, and sign-off's
 # read one input path 1.4 ps short). A round that fails its own check leaves
-# the variant before it, and the variant left is signed off in full with
-# --record, then the project's own checks run on it.
+# the variant before it. The variant left is signed off in full against the
+# release bars and recorded, then the project's own checks run on it and its
+# hand-off views are written.
 VARIANT_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)
 
 signoff: finish
@@ -270,14 +293,16 @@ signoff: finish
 	if $(MAKE) eco; then variant=$(ECO_VARIANT); else \
 	  echo "signoff: ECO round 1 failed, keeping $$variant"; fi; \
 	extraction=build/signoff/$$variant.extraction; \
-	signoff run signoff/nyasa_aoc.toml -D variant=$$variant --only parasitics --out $$extraction; \
+	signoff run signoff/nyasa_aoc.toml -D variant=$$variant -j $(NUM_CORES) --only parasitics --out $$extraction; \
 	test -s $$extraction/parasitics/typ_1p20V_25C.spef || { echo "signoff: no extraction of $$variant"; exit 1; }; \
 	if $(MAKE) -o $(VARIANT_RESULTS)/$$variant/6_final.odb -o $(VARIANT_RESULTS)/$$variant/6_final.gds eco \
 	     FLOW_VARIANT=$$variant ECO_SPEF=$$extraction/parasitics; then variant=$${variant}_eco; else \
 	  echo "signoff: ECO round 2 failed, keeping $$variant"; fi; \
-	signoff run signoff/nyasa_aoc.toml -D variant=$$variant --record; status=$$?; \
+	signoff run signoff/nyasa_aoc.toml -D variant=$$variant -j $(NUM_CORES) --release --record; status=$$?; \
 	$(MAKE) own-checks OWN_ODB=$(VARIANT_RESULTS)/$$variant/6_final.odb \
-	  OWN_LOGS=$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$$variant || status=1; exit $$status
+	  OWN_LOGS=$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$$variant || status=1; \
+	$(MAKE) -o $(VARIANT_RESULTS)/$$variant/6_final.odb -o $(VARIANT_RESULTS)/$$variant/6_final.gds views \
+	  FLOW_VARIANT=$$variant || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(STAMPS) $(OUTLINE) \

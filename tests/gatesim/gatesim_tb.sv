@@ -177,34 +177,84 @@ module gatesim_tb;
   // Stuck memory cell
   // ===========================================================================
 
-  // With +fault_macro=N the cell at +fault_addr, bit +fault_bit, of macro N is
-  // rewritten to +fault_value at every falling edge of clk. Writes land on the
-  // rising edge, so every later read returns the stuck value.
-  int fault_macro = -1;
-  int fault_addr  = 0;
-  int fault_bit   = 0;
-  int fault_value = 1;
+  // Up to four cells can be stuck, one a plusarg (+fault0=M:A:B:V to
+  // +fault3=..., macro, hex word address, bit, value). Each cell is rewritten
+  // at every falling edge of clk, and writes land on the rising edge, so every
+  // later read returns the stuck value. The engine must then report exactly
+  // the stuck macros as failing, each at the stuck word.
+  localparam int FAULT_SLOTS = 4;
 
-  always @(negedge clk) begin
-    case (fault_macro)
-      0:  dut.\u_bank_0.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      1:  dut.\u_bank_1.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      2:  dut.\u_bank_2.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      3:  dut.\u_bank_3.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      4:  dut.\u_bank_4.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      5:  dut.\u_bank_5.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      6:  dut.\u_bank_6.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      7:  dut.\u_bank_7.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      8:  dut.\u_bank_8.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      9:  dut.\u_bank_9.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      10: dut.\u_bank_10.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      11: dut.\u_bank_11.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      12: dut.\u_map.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      13: dut.\u_ref.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[fault_addr][fault_bit] = fault_value;
-      14: dut.\u_cmd.u_sram .i_SRAM_2P_behavioral_bm_bist.mem_arr[fault_addr][fault_bit] = fault_value;
+  int fault_macro [FAULT_SLOTS];
+  int fault_addr  [FAULT_SLOTS];
+  int fault_bit   [FAULT_SLOTS];
+  int fault_value [FAULT_SLOTS];
+  int faults;
+
+  task automatic stick(input int macro, input int addr, input int position, input bit value);
+    case (macro)
+      0:  dut.\u_bank_0.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      1:  dut.\u_bank_1.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      2:  dut.\u_bank_2.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      3:  dut.\u_bank_3.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      4:  dut.\u_bank_4.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      5:  dut.\u_bank_5.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      6:  dut.\u_bank_6.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      7:  dut.\u_bank_7.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      8:  dut.\u_bank_8.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      9:  dut.\u_bank_9.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      10: dut.\u_bank_10.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      11: dut.\u_bank_11.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      12: dut.\u_map.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      13: dut.\u_ref.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr][position] = value;
+      14: dut.\u_cmd.u_sram .i_SRAM_2P_behavioral_bm_bist.mem_arr[addr][position] = value;
       default: ;
     endcase
-  end
+  endtask
+
+  always @(negedge clk)
+    for (int slot = 0; slot < faults; slot++)
+      stick(fault_macro[slot], fault_addr[slot], fault_bit[slot], fault_value[slot][0]);
+
+  // Slot of the fault in a macro, or -1
+  function automatic int fault_slot(input int macro);
+    for (int slot = 0; slot < faults; slot++)
+      if (fault_macro[slot] == macro)
+        return slot;
+    return -1;
+  endfunction
+
+  task automatic read_faults();
+    string text;
+    bit    found;
+    int    macro;
+    int    addr;
+    int    position;
+    int    value;
+
+    faults = 0;
+    for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
+      case (slot)
+        0:       found = $value$plusargs("fault0=%s", text);
+        1:       found = $value$plusargs("fault1=%s", text);
+        2:       found = $value$plusargs("fault2=%s", text);
+        default: found = $value$plusargs("fault3=%s", text);
+      endcase
+      if (!found)
+        continue;
+      if ($sscanf(text, "%d:%h:%d:%d", macro, addr, position, value) != 4 || macro < 0 || macro >= MACROS
+          || fault_slot(macro) >= 0 || value < 0 || value > 1) begin
+        check(1'b0, $sformatf("fault %0d (%s) reads as macro:address:bit:value on a macro not yet named", slot, text));
+        continue;
+      end
+      fault_macro[faults] = macro;
+      fault_addr[faults]  = addr;
+      fault_bit[faults]   = position;
+      fault_value[faults] = value;
+      faults = faults + 1;
+      $display("INFO stuck-at-%0d cell injected in macro %0d (%s) at address 0x%03h bit %0d",
+               value, macro, macro_name(macro), addr[8:0], position);
+    end
+  endtask
 
   // ===========================================================================
   // TAP access
@@ -313,6 +363,8 @@ module gatesim_tb;
     bit           busy_seen;
     bit           any_fail;
     int           polls;
+    int           slot;
+    string        verdict;
 
     ir_ok = 1'b1;
     load_instruction(IR_BIST_CTRL, capture_ok);
@@ -355,9 +407,16 @@ module gatesim_tb;
     any_fail = 1'b0;
     for (int number = 0; number < MACROS; number++) begin
       result = captured[10 * number +: 10];
+      slot   = fault_slot(number);
       if ($isunknown(result)) begin
         check(1'b0, $sformatf("BIST macro %2d %s: result %b is unknown", number, macro_name(number), result));
         any_fail = 1'b1;
+      end else if (slot >= 0) begin
+        verdict = result[9] ? "fails" : "passes";
+        check(result[9] && result[8:0] == fault_addr[slot][8:0],
+              $sformatf("BIST macro %2d %s: %s, first failing address 0x%03h, stuck cell at 0x%03h",
+                        number, macro_name(number), verdict, result[8:0], fault_addr[slot][8:0]));
+        any_fail |= result[9];
       end else begin
         if (result[9])
           check(1'b0, $sformatf("BIST macro %2d %s: fails, first failing address 0x%03h",
@@ -369,10 +428,6 @@ module gatesim_tb;
     end
     check(status[2] === !any_fail,
           $sformatf("BIST_STATUS.pass %b agrees with the %0d results", status[2], MACROS));
-
-    if (fault_macro >= 0)
-      $display("INFO stuck-at-%0d cell injected in macro %0d (%s) at address 0x%0h bit %0d",
-               fault_value, fault_macro, macro_name(fault_macro), fault_addr, fault_bit);
   endtask
 
   // ===========================================================================
@@ -567,10 +622,7 @@ module gatesim_tb;
       $display("INFO two-state simulation");
     run_bist = $test$plusargs("bist");
     run_scan = $test$plusargs("scan");
-    void'($value$plusargs("fault_macro=%d", fault_macro));
-    void'($value$plusargs("fault_addr=%d", fault_addr));
-    void'($value$plusargs("fault_bit=%d", fault_bit));
-    void'($value$plusargs("fault_value=%d", fault_value));
+    read_faults();
     if (!$value$plusargs("chains=%s", chain_file))
       chain_file = "";
 

@@ -13,7 +13,8 @@ usage: tests/gatesim/run.sh [options]
   --work DIR           scratch folder (default $work)
   --only scan|bist     run one of the two tests only
   --simulator NAME     icarus or verilator only
-  --fault M:A:B:V      stick bit B of word A of macro M at V in the BIST run
+  --fault M:A:B:V      stick bit B of word A of macro M at V in the BIST run, and
+                       expect the engine to report it (up to four times)
   --break-chain N      bypass one register of chain N in the netlist
   --open-chain N       leave one scan input of chain N unconnected
   --seed N             Verilator random start (default $seed)
@@ -28,7 +29,7 @@ chains=""
 work=build/tests/gatesim
 only=""
 simulator=""
-fault=""
+faults=()
 break_chain=""
 open_chain=""
 seed=1
@@ -41,7 +42,7 @@ while [ $# -gt 0 ]; do
         --work)        work=$2; shift 2 ;;
         --only)        only=$2; shift 2 ;;
         --simulator)   simulator=$2; shift 2 ;;
-        --fault)       fault=$2; shift 2 ;;
+        --fault)       faults+=("$2"); shift 2 ;;
         --break-chain) break_chain=$2; shift 2 ;;
         --open-chain)  open_chain=$2; shift 2 ;;
         --seed)        seed=$2; shift 2 ;;
@@ -77,12 +78,11 @@ finish() {
 [ -f "$chains" ] && pass "chain file $chains" || fail "chain file $chains is missing"
 [ $failed -eq 0 ] || finish
 
-if [ -n "$fault" ]; then
+fault_args=()
+for fault in "${faults[@]}"; do
     IFS=: read -r fault_macro fault_addr fault_bit fault_value <<<"$fault"
-    fault_args="+fault_macro=$fault_macro +fault_addr=$((fault_addr)) +fault_bit=$fault_bit +fault_value=$fault_value"
-else
-    fault_args=""
-fi
+    fault_args+=("+fault${#fault_args[@]}=$fault_macro:$(printf %x $((fault_addr))):$fault_bit:$fault_value")
+done
 
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
@@ -158,7 +158,7 @@ if [ -z "$simulator" ] || [ "$simulator" = icarus ]; then
             run_bench scan_icarus vvp -n "$work/gatesim.vvp" +scan +chains="$chains"
         fi
         if [ "$only" != scan ]; then
-            run_bench bist_icarus vvp -n "$work/gatesim.vvp" +bist $fault_args
+            run_bench bist_icarus vvp -n "$work/gatesim.vvp" +bist "${fault_args[@]}"
         fi
     else
         tail -5 "$work/icarus_build.log"
@@ -181,7 +181,7 @@ if [ -z "$simulator" ] || [ "$simulator" = verilator ]; then
            -Mdir "$work/verilator" -o gatesim "${sources[@]}" \
            > "$work/verilator_build.log" 2>&1; then
         pass "Verilator build in $((SECONDS - start)) s"
-        run_bench verilator "$work/verilator/gatesim" $selected +chains="$chains" $fault_args \
+        run_bench verilator "$work/verilator/gatesim" $selected +chains="$chains" "${fault_args[@]}" \
             +verilator+rand+reset+2 +verilator+seed+"$seed"
     else
         tail -5 "$work/verilator_build.log"
