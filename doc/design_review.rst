@@ -58,8 +58,10 @@ Bench runs are named by their plusargs (``test=NAME``) in ``tb/nyasa_aoc_tb.sv``
        example a BIST start after a pulse on ``rst_n`` with ``tck`` stopped.
      - high
      - Every crossing is a four-phase handshake with a receiver ready level.
-       The receiver arms only after it has seen the request low, and the
-       sender withdraws a request when ready falls (interface 3.3).
+       The receiver arms only after it has seen the request low, and a
+       receiver that leaves reset with the request high acknowledges it
+       without delivering it, so the request is never withdrawn
+       (interface 3.3).
      - ``test=resets`` with two seeds: each reset alone, at its minimum
        length, at every cycle offset of each transfer, peer clock running
        and stopped.

@@ -9,96 +9,225 @@ Nyasa-AOC integration notes
 1 Block
 =======
 
-``nyasa_aoc`` is a hard block with fifteen SRAM macros inside. Its outline is
-fixed at RTL freeze from a 53% starting utilization at 1.6:1 (core
-2,886.72 x 1,803.06 um from the first synthesis). Signals use Metal1 to
-Metal5, and TopMetal1 and TopMetal2 carry the grid, so the chip may route over
-the block on TopMetal1 and TopMetal2 only where its own straps leave room.
+``nyasa_aoc`` is a hard block for the IHP SG13G2 process with fifteen SRAM
+macros inside. It runs from one 1.2 V supply (``VDD``, ``VSS``) and is placed
+as a macro in the chip's floorplan. The block's outline is given below.
+
+.. table:: Outline
+
+   ================== =============================================
+   Item               Value
+   ================== =============================================
+   Die                2,859.36 x 1,796.76 um (5.138 mm2)
+   Core               2,839.20 x 1,776.60 um, inset 10.08 um
+   Signal layers      Metal1 to Metal5
+   Grid layers        Metal1 rails, Metal5 over the macros, TopMetal1
+                      and TopMetal2
+   Blocked layers     every layer from Metal1 to TopMetal2
+   ================== =============================================
+
+The abstract blocks every layer over the whole block up to 1,784.79 um from
+its south edge, TopMetal1 and TopMetal2 included, because the block's own grid
+uses both. The chip must route no wire over the block and reaches it only at
+its pins.
 
 2 Pins
 ======
 
-The pins lie on three edges, as listed below. The north edge carries only the
-supply pins.
+The signal pins lie on three edges, grouped by interface as below. Each pin is
+0.2 um wide. The chip should place the logic that talks to each interface on
+the side that carries its pins, because the budgets in section 4 leave little
+time for wire across the block.
 
-.. table:: Pin edges
+.. table:: Signal pin edges
 
-   ========= =====================================================================
-   Edge      Pins
-   ========= =====================================================================
-   west      ``cen_valid``, ``cen_index``, ``cen_x``, ``cen_y``, ``cen_ready``
-   east      ``pix_clk``, ``pix_rst_n``, ``line_sync``, ``mir_data``, ``mir_valid``
-   south     ``clk``, ``rst_n``, AHB-Lite, ``irq``, TAP, scan
-   north     six VDD and six VSS pins on TopMetal2
-   ========= =====================================================================
+   ======= ========== ===================================================================
+   Edge    Layer      Pins
+   ======= ========== ===================================================================
+   west    Metal3     ``cen_valid``, ``cen_index``, ``cen_x``, ``cen_y``, ``cen_ready``
+   east    Metal3     ``pix_clk``, ``pix_rst_n``, ``line_sync``, ``mir_data``,
+                      ``mir_valid``
+   south   Metal2     ``clk``, ``rst_n``, AHB-Lite (``h*``), ``irq``, TAP (``tck``,
+                      ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``), scan
+                      (``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``,
+                      ``scan_out``)
+   ======= ========== ===================================================================
+
+The supply pins are twelve TopMetal2 rectangles of 30 x 10 um near the north
+edge, listed below by their centres in block coordinates. They are the points
+at which the block's static drop was computed, so the chip's TopMetal2 grid
+must land on every one of them.
+
+.. table:: Supply pins
+
+   ====== ============ ========================================================
+   Net    y (um)       x of the six centres (um)
+   ====== ============ ========================================================
+   VDD    1,704.16     246.68, 719.88, 1,193.08, 1,666.28, 2,139.48, 2,612.68
+   VSS    1,754.16     246.68, 719.88, 1,193.08, 1,666.28, 2,139.48, 2,612.68
+   ====== ============ ========================================================
 
 3 Clocks and resets
 ===================
 
-``clk``, ``pix_clk`` and ``tck`` are asynchronous to each other and to the
-chip's other clocks. ``scan_clk`` replaces all three when ``test_mode`` is 1.
-Each reset may be asserted at any time and must be held for the minimum
-lengths in ``interface.rst`` section 3.2. After ``rst_n`` the host reloads
-the matrix, references and map, because the macro contents are undefined.
+The block has three functional clocks and one test clock, each asynchronous to
+the others and to the chip's other clocks. The chip need not balance them
+against each other or against its own clocks.
+
+.. table:: Clocks
+
+   ========== ========== =========================================================
+   Clock      Period     Use
+   ========== ========== =========================================================
+   clk        8.333 ns   core, AHB-Lite slave, centroid link and BIST engine
+   pix_clk    20 ns      mirror stream
+   tck        50 ns      TAP
+   scan_clk   20 ns      every register while ``test_mode`` is 1, else unused
+   ========== ========== =========================================================
+
+Every reset is active low, asserted asynchronously and released inside the
+block through its own synchronizer, so the chip may drive each one from any
+clock or from none. The minimum lengths are 16.7 ns for ``rst_n``, 40 ns for
+``pix_rst_n`` and 100 ns for ``trst_n``, and they hold whether the clocks run
+or not (interface datasheet, section 3.2). After ``rst_n`` the host must
+reload the matrix, references and map, because the macro contents are
+undefined. In functional use ``test_mode`` and ``scan_en`` must be tied or
+held at 0, and ``scan_clk`` may be tied low.
 
 4 Timing budgets
 ================
 
-The block is timed with the port budgets of the specification, counted from
-the mean clock arrival at the port registers. The chip must meet the
-complementary budgets below.
+The block is timed with the port budgets below. Each budget is the share of
+the period that the chip takes outside the block, counted from the mean clock
+arrival at the block's port registers, and the minimum external delay is 0 ns
+everywhere. Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF
+load, so a chip driver that is weaker, or a longer wire, must be absorbed on
+the chip side.
 
-.. table:: Budgets at the block pins
+.. table:: Port budgets
 
-   =================== ============== ==============================================
-   Interface           Clock          Block budget
-   =================== ============== ==============================================
-   centroid link       clk            5.4 ns input delay, 5.4 ns output delay
-   AHB-Lite, irq       clk            3.75 ns in and out
-   mirror outputs      pix_clk        9 ns output delay
-   line_sync           pix_clk        8 ns input delay
-   TAP                 tck            40% of the period in and out
-   scan                scan_clk       40% of the period in and out
-   =================== ============== ==============================================
+   =================================== ========== =============== ===============
+   Ports                               Clock      Input budget    Output budget
+   =================================== ========== =============== ===============
+   ``cen_*``                           clk        5.4 ns          5.4 ns
+   ``h*``, ``irq``                     clk        3.75 ns         3.75 ns
+   ``line_sync``                       pix_clk    8 ns            .
+   ``mir_*``                           pix_clk    .               9 ns
+   ``tms``, ``tdi``, ``tdo``,          tck        40% (20 ns)     40% (20 ns)
+   ``tdo_en``
+   every port in shift and capture     scan_clk   40% (8 ns)      40% (8 ns)
+   ``scan_*``, ``test_mode`` in        clk        40% (3.33 ns)   40% (3.33 ns)
+   functional and BIST modes
+   =================================== ========== =============== ===============
 
-Every port is specified with a ``sg13g2_buf_4`` driver and a 20 fF load.
+The timing models of section 7 carry the block's own clock insertion delay,
+so chip-level timing with them needs no further latency for the block. The
+models were written without the port driving cell, which the chip's own
+netlist supplies.
+
+Each mode has its own SDC, listed below. The chip uses the functional SDC for
+mission timing and the others for its test modes.
+
+.. table:: Modes
+
+   ============================ =============== ===============================================
+   File                         Mode            Case analysis
+   ============================ =============== ===============================================
+   ``nyasa_aoc_func.sdc``       func            ``test_mode`` 0, ``scan_en`` 0
+   ``nyasa_aoc_bist.sdc``       bist            as func, with the BIST enable register held at 1
+   ``nyasa_aoc_shift.sdc``      shift           ``test_mode`` 1, ``scan_en`` 1, resets at 1
+   ``nyasa_aoc_capture.sdc``    capture         ``test_mode`` 1, ``scan_en`` 0, resets at 1
+   ============================ =============== ===============================================
+
+Each file is the block's constraint set as read on the routed database, with
+propagated clocks, a 5% on-chip-variation derate, and the uncertainties of
+3% of the period for setup and 50 ps for hold.
 
 5 Power
 =======
 
-The supply enters at the six VDD and six VSS TopMetal2 pins along the north
-edge, which the chip's TopMetal2 straps must reach. The block's own static
-drop budget is 1.6% at its heavier workload, which equals 2% at 1.25 times
-that load. Because drops add across a hierarchy, the chip's grid takes its
-own share of the chip's limit on top of the block's.
+The block was signed off for static drop with its current entering only at the
+twelve supply pins of section 2. Its drop budget is 1.6% of VDD at its heavier
+workload (the BIST run over all fifteen macros), which equals 2% at 1.25 times
+that load. Drops add across a hierarchy, so the chip's grid takes its own share
+of the chip's limit on top of the block's. The measured power and drop of the
+released layout are in the README's results table.
 
 6 Test
 ======
 
-The scan chains, TAP instructions and BIST sequence are given in
-``interface.rst`` sections 8 to 10. The chain order is written by the flow
-for each layout and is part of the hand-off.
+Scan and BIST are reached from chip pins or a chip test controller as follows.
+
+* The TAP is a standalone IEEE 1149.1 controller with a 4-bit instruction
+  register and no boundary-scan register. It may be placed in the chip's
+  JTAG chain, or driven from its own pins. ``tdo_en`` is the enable of the
+  chip's ``tdo`` driver.
+* BIST of all fifteen macros is started and read through the TAP alone. It
+  needs ``clk`` running and ``rst_n`` released, and it takes 5,406 ``clk``
+  cycles from start to done (interface datasheet, section 8).
+* Scan needs the eight ``scan_in`` and ``scan_out`` pins, ``scan_en``,
+  ``test_mode`` and ``scan_clk`` at the chip's test pins or test controller.
+  The protocol is in the interface datasheet, section 10.
+
+The chain order file (``nyasa_aoc_scan_chains.txt``) is written by the flow
+for each layout and is part of the hand-off views, because the pattern
+generator needs the register order of the final netlist.
 
 7 Hand-off views
 ================
 
-``make views`` writes the views of the final layout into ``build/flow/views``.
-The table lists them.
+``make views`` writes the views of the final layout into ``build/views``.
+``make signoff`` runs it for the variant that it signs off. The files are
+listed below.
 
 .. table:: Hand-off views
 
-   =========================== ====================================================
-   File                        Contents
-   =========================== ====================================================
-   ``nyasa_aoc.lef``           abstract with pins and blockages of the used layers
-   ``nyasa_aoc_CORNER.lib``    timing model for slow, fast and typ, one session each
-   ``6_final.v``               netlist without filler and tap cells
-   ``6_final.spef``            parasitics extracted by the flow
-   ``6_final.gds``             layout with the SRAM macros merged
-   ``nyasa_aoc_func.sdc``      functional constraints as read on the built tree
-   =========================== ====================================================
+   ================================== ===========================================================
+   File                               Contents
+   ================================== ===========================================================
+   ``nyasa_aoc.gds``                  layout, with the SRAM macros merged
+   ``nyasa_aoc.lef``                  abstract: outline, pins, and blockages of every layer
+   ``nyasa_aoc.v``                    netlist of the final database, without fill and diode cells
+   ``nyasa_aoc_slow.lib``             timing model at 1.08 V, 125 C
+   ``nyasa_aoc_typ.lib``              timing model at 1.2 V, 25 C
+   ``nyasa_aoc_fast.lib``             timing model at 1.32 V, -40 C
+   ``nyasa_aoc_slow.spef``            parasitics for the slow corner
+   ``nyasa_aoc_typ.spef``             parasitics extracted by the flow
+   ``nyasa_aoc_fast.spef``            parasitics for the fast corner
+   ``nyasa_aoc_MODE.sdc``             constraints of each mode, as in section 4
+   ``nyasa_aoc_scan_chains.txt``      chain order, from ``scan_in`` to ``scan_out``
+   ================================== ===========================================================
 
-Each timing model is written with only its own corner loaded, because a
-session with several corners gives the fast model the slow clock-to-output.
-The models leave out the port driving cell, which the chip applies itself.
-The chain order (``scan_chains.txt``) is written beside the final database.
+Each timing model is written in a session with only its own corner loaded,
+because a session with several corners gives the fast model the slow
+clock-to-output, which would hide hold misses at the chip level. The models
+are of the functional mode, from the functional SDC, the corner's Liberty and
+the corner's SPEF. The kit's extraction rules are nominal, so the slow and
+fast SPEF files are the typical extraction with its capacitance scaled by
+1.12 and 0.88, as sign-off scales it.
+
+8 Limits of the hand-off
+========================
+
+The following were not checked, and the chip team should know them.
+
+* The views were not compared with the layout by any tool of this project.
+  The Liberty models were not compared with flat timing of the block inside
+  a chip, and no chip-level run was made with them.
+* The models cover the functional mode only. Chip-level timing of BIST, shift
+  and capture must use the netlist, the SPEF and the mode's SDC.
+* The abstract carries no antenna figures for its pins. Nets that the chip
+  routes to the block's inputs can break the antenna rule while the chip's
+  router reports none, so the chip should place a diode beside each of the
+  block's inputs, or check the antenna rule on its own GDS.
+* Electromigration on the grid and on signal wires was not checked. The
+  static drop was checked with the supply points of section 2 only.
+* The macros are not held off in test mode. Their enables, addresses and
+  BIST_EN come from scan registers, so they are read and written at random
+  during shift and capture (interface datasheet, section 10.4). The pattern
+  generator must take the macro outputs as unknown, and the shift power of
+  that activity was not analysed.
+* No scan test patterns were generated, and no stuck-at fault coverage was
+  measured. The chains were shifted in a gate-level simulation of the final
+  netlist, and BIST was run there over all fifteen macros, including a run
+  with a stuck cell in a macro of each type (README, results table).

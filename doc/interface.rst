@@ -65,8 +65,9 @@ The ports are listed below by interface. Directions are seen from the block.
    ============== ===== ====== ========= ==================================================
 
 In functional use ``test_mode`` and ``scan_en`` are held at 0 and ``scan_clk``
-may be stopped. Every output is driven from a register, except ``scan_out``
-in the test modes, which comes from the last flip-flop of each chain.
+may be stopped. Every output is driven from a register. Each ``scan_out`` bit
+comes from the last register of its chain, so it also toggles in functional
+use.
 
 3 Clocks and resets
 ===================
@@ -82,10 +83,13 @@ The clocks are listed below. Each is asynchronous to the others.
    Clock      Period     Domain
    ========== ========== =====================================================
    clk        8.333 ns   link, index and slope units, MAC lanes, output unit,
-                         AHB slave, BIST engine, every macro port but one
-   pix_clk    20 ns      mirror streamer and port B of the command memory
+                         AHB slave, BIST engine, every BIST port, and every
+                         functional macro port except port B of the command
+                         memory
+   pix_clk    20 ns      mirror streamer and functional port B of the command
+                         memory
    tck        50 ns      TAP controller and its data registers
-   scan_clk   20 ns      every register when ``test_mode`` is 1
+   scan_clk   20 ns      every register and macro port when ``test_mode`` is 1
    ========== ========== =====================================================
 
 3.2 Resets
@@ -136,11 +140,13 @@ The effect of each reset alone is given below.
                their contents, and a set that was committed but not streamed is still
                granted at the next line sync.
    trst_n      Puts the TAP into Test-Logic-Reset with IDCODE in the IR. A BIST run in
-               progress continues, and its status and results stay readable.
+               progress continues, and its status and results stay readable. A start
+               request still crossing to ``clk`` can be lost.
    =========== ===========================================================================
 
 When ``test_mode`` is 1, the reset of every domain is taken from ``rst_n``
-directly, without synchronization, so that the scan tester controls it.
+directly, without synchronization, so that the scan tester controls it
+(section 10.3).
 
 3.3 Clock-domain crossings
 --------------------------
@@ -430,51 +436,173 @@ event in the same cycle leaves the bit set.
 8.1 Algorithm
 -------------
 
-The BIST engine runs March C- on all fifteen macros in parallel, through the
-macros' BIST ports:
+The BIST engine runs on ``clk`` and tests all fifteen macros in parallel
+through their BIST ports, at one operation per cycle. It applies March C-
+over the addresses 0 to 511:
 
 ``up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)``
 
-with solid backgrounds of all zeros and all ones. The address runs over 512
-words, and a macro with fewer words stays idle beyond its depth. The command
-memory is tested through port A and then read once more through port B with
-``up(r0)``. Each macro's collar compares every read with the expected word,
-and holds a fail flag and the first failing address. The run takes about
-5,400 ``clk`` cycles. The memory contents are undefined after a run.
+A 0 or 1 stands for a word of all zeros or all ones, written with every bit
+enabled. A macro of 256 words takes only the operations at addresses 0 to 255
+and is idle for the others, so it sees the same sequence over its own depth.
+The command memory is then read once more through port B with ``up(r0)`` over
+its 256 words. Every BIST port, port B's included, is clocked by ``clk``. The
+elements and their length are listed below.
 
-8.2 Sequence
-------------
+.. table:: BIST elements
 
-A start request from the TAP is taken in the ``clk`` domain. The engine then
-parks the lanes and the index pipeline, withholds grants and waits until no
-stream is outstanding, holds every memory enable low for two cycles, raises
-BIST_EN, waits two more cycles and runs the test. At the end it holds every
-BIST enable low for two cycles, lowers BIST_EN, waits two cycles and releases
-the functional logic, which starts as after ``rst_n`` except that the
-registers keep their values. No memory enable is high in the cycle before or
-the cycle after a change of BIST_EN at the macro pins.
+   ======= ============================== ============= ==============
+   Element Operations                     Macros        ``clk`` cycles
+   ======= ============================== ============= ==============
+   1       up(w0), 0 to 511               all fifteen   512
+   2       up(r0, w1), 0 to 511           all fifteen   1,024
+   3       up(r1, w0), 0 to 511           all fifteen   1,024
+   4       down(r0, w1), 511 to 0         all fifteen   1,024
+   5       down(r1, w0), 511 to 0         all fifteen   1,024
+   6       up(r0), 0 to 511               all fifteen   512
+   7       up(r0) on port B, 0 to 255     ``u_cmd``     256
+   total                                                5,376
+   ======= ============================== ============= ==============
+
+Each macro's collar compares every read with the expected word, and keeps a
+fail flag and the address of the first read that failed in the order of the
+test. A stuck cell is thus reported at its own address. A run leaves every
+word of a sound macro at 0, and the host must reload the matrix, the
+references and the map afterwards.
+
+8.2 Conditions and sequence
+---------------------------
+
+The state of the clocks and control pins during a run is given below.
+
+.. table:: Conditions during a BIST run
+
+   ======================= ==============================================================
+   Signal                  Condition
+   ======================= ==============================================================
+   ``clk``                 running, at 120 MHz at most. The engine, the collars and every
+                           macro port run on it.
+   ``rst_n``               high. A fall aborts the run and clears its results.
+   ``test_mode``,          0
+   ``scan_en``
+   ``tck``, ``trst_n``     needed for the start and for reading the status and results.
+                           ``tck`` may stop between them. ``trst_n`` does not affect a run.
+   ``pix_clk``,            needed only when a granted stream is still outstanding at the
+   ``pix_rst_n``           start, because the engine waits for its end or for
+                           ``pix_rst_n``. After ``rst_n`` and without a line sync no
+                           stream is outstanding.
+   ======================= ==============================================================
+
+A start from the TAP (section 9) is taken in the ``clk`` domain. The engine
+accepts it only when no run is active. It then parks the lanes and the index
+pipeline, withholds grants and waits until no stream is outstanding, holds
+every memory enable low for two cycles, raises BIST_EN, waits two more cycles
+and runs the elements of section 8.1. At the end it holds every BIST enable
+low for two cycles and lowers BIST_EN. One cycle later it sets done and
+releases the functional logic, which starts as after ``rst_n`` except that the
+registers keep their values. Its first memory enable reaches the pins two
+cycles after the fall of BIST_EN. No memory enable is high in the cycle before or
+the cycle after a change of BIST_EN at the macro pins. With no stream
+outstanding, done rises 5,384 ``clk`` cycles after the start is accepted.
+While the run is active, STATUS.bist_active reads 1 over AHB-Lite and
+``cen_ready`` is low.
+
+A start that reaches the engine while a run is active is ignored. A start
+after a run clears done, pass and every result at once and begins a new run
+with the mask and address that it carries. ``rst_n`` clears the results,
+done and pass. ``trst_n`` and a TAP reset by ``tms`` leave them unchanged.
 
 8.3 Results
 -----------
 
-Each macro has a 10-bit result: bit 9 is the fail flag, bits 8:0 the first
-failing address. For the command memory, address bit 8 is set when the first
-failure was seen on port B. The macros are numbered as below.
+Each macro has a 10-bit result in BIST_RESULT (section 9.3). Its upper bit is
+the fail flag and its lower nine bits hold the first failing address. A macro
+that passed reads 0. The macros, their bit positions and the address bits that
+carry information are given below.
 
-.. table:: Macro numbers
+.. table:: BIST results by macro
 
-   ========= ===================================== ===========
-   Number    Instance                              Words x bits
-   ========= ===================================== ===========
-   0 to 11   ``u_bank_0`` to ``u_bank_11``         512 x 64
-   12        ``u_map``                             256 x 16
-   13        ``u_ref``                             256 x 32
-   14        ``u_cmd``                             256 x 16, two ports
-   ========= ===================================== ===========
+   ====== ============== ============ ========= ============= ==========================
+   Macro  Instance       Words x bits Fail flag Address bits  Address meaning
+   ====== ============== ============ ========= ============= ==========================
+   0      ``u_bank_0``   512 x 64     9         8:0           word address 0 to 511
+   1      ``u_bank_1``   512 x 64     19        18:10         word address 0 to 511
+   2      ``u_bank_2``   512 x 64     29        28:20         word address 0 to 511
+   3      ``u_bank_3``   512 x 64     39        38:30         word address 0 to 511
+   4      ``u_bank_4``   512 x 64     49        48:40         word address 0 to 511
+   5      ``u_bank_5``   512 x 64     59        58:50         word address 0 to 511
+   6      ``u_bank_6``   512 x 64     69        68:60         word address 0 to 511
+   7      ``u_bank_7``   512 x 64     79        78:70         word address 0 to 511
+   8      ``u_bank_8``   512 x 64     89        88:80         word address 0 to 511
+   9      ``u_bank_9``   512 x 64     99        98:90         word address 0 to 511
+   10     ``u_bank_10``  512 x 64     109       108:100       word address 0 to 511
+   11     ``u_bank_11``  512 x 64     119       118:110       word address 0 to 511
+   12     ``u_map``      256 x 16     129       128:120       bits 7:0, bit 8 reads 0
+   13     ``u_ref``      256 x 32     139       138:130       bits 7:0, bit 8 reads 0
+   14     ``u_cmd``      256 x 16,    149       148:140       bits 7:0, bit 8 is 1 when
+                         two ports                            the first failure was a
+                                                              port B read (element 7)
+   ====== ============== ============ ========= ============= ==========================
 
-For diagnosis, a start can name a set of macros and one address. Every read
-of those macros at that address is then compared with the inverted expected
-word, so that a sound macro reports a failure at that address.
+In general, macro ``n`` has its fail flag at bit ``10n + 9`` and its address
+in bits ``10n + 8`` to ``10n``. BIST_STATUS.pass is 1 when all fifteen fail
+flags are 0.
+
+8.4 Test program
+----------------
+
+The program below runs BIST over all fifteen macros and reads every result.
+Each scan starts and ends in Run-Test/Idle, and every register shifts least
+significant bit first, so the first bit on ``tdi`` and ``tdo`` is bit 0. The
+expected values are those of a sound block.
+
+.. table:: BIST test program
+
+   ==== ============================================= ======================= ==========================
+   Step Action                                        Shifted in (``tdi``)    Expected out (``tdo``)
+   ==== ============================================= ======================= ==========================
+   1    ``rst_n``, ``pix_rst_n`` and ``trst_n`` low    .                       .
+        for 100 ns or more with ``clk`` and ``tck``
+        running, then high. Five ``tck`` cycles with
+        ``tms`` at 1, then one at 0 to reach
+        Run-Test/Idle.
+   2    IR scan                                       0x8 (BIST_CTRL)         0x5, the IR capture
+   3    DR scan of 25 bits. Update-DR sends the       0x000_0001              0x000_0000
+        start.
+   4    IR scan                                       0x9 (BIST_STATUS)       0x5
+   5    DR scan of 3 bits, repeated until done is 1   0x0                     0x2 (busy) while running,
+        and busy is 0                                                         then 0x5 or 0x1
+   6    one more DR scan of 3 bits                    0x0                     0x5 (pass, done)
+   7    IR scan                                       0xA (BIST_RESULT)       0x5
+   8    DR scan of 150 bits                           0                       0, every fail flag clear
+   ==== ============================================= ======================= ==========================
+
+Done must be seen within 50,000 ``clk`` cycles (417 us at 120 MHz) of the
+Update-DR of step 3. A gate-level run of the signed-off layout at the nominal
+clocks saw done at the TAP 5,406 ``clk`` cycles after it (45 us). At the
+nominal clocks a program can also stay in Run-Test/Idle for 1,000 ``tck``
+cycles (50 us) instead of polling, and then read BIST_STATUS twice.
+
+At the nominal clocks the first capture of step 5 already shows busy at 1 and
+done at 0, which confirms that the start was taken. done, busy and pass cross
+to ``tck`` through separate synchronizers, so the capture at which done first
+reads 1 may still show pass at 0. The pass bit is therefore taken from step 6.
+A failing block shows pass at 0 in step 6 and, in step 8, the fail flag and
+first failing address of each failing macro (section 8.3).
+
+8.5 Diagnostic runs
+-------------------
+
+A start can name a set of macros in its mask and one address. Every read of
+those macros at that address is then compared with the inverted expected word,
+so a sound macro fails at that address. The run is otherwise the same. A named
+macro of 512 words reports a failure at the address. A named macro of 256 words
+reports one only when the address is below 256. For the command memory the
+reported bit 8 is then 0, because the first read at that address goes through
+port A. The macros that are not named are tested as in a normal run, and
+BIST_STATUS.pass is 0 when any macro fails. For example, the BIST_CTRL value 0x0A5_0003 names macro 0 at address
+0x0A5, and a sound block then reports result 0x2A5 for macro 0 and 0 for the
+others.
 
 9 TAP
 =====
@@ -482,56 +610,292 @@ word, so that a sound macro reports a failure at that address.
 9.1 Controller
 --------------
 
-The controller follows IEEE 1149.1 with a 4-bit instruction register. IR
-capture loads 0b0101. ``tdo`` and ``tdo_en`` change on the falling edge of
-``tck``, and ``tdo_en`` is high in Shift-IR and Shift-DR only. Data registers
-shift from ``tdi`` towards ``tdo``, least significant bit first. After
-``trst_n`` is released, the controller stays in Test-Logic-Reset for two rising
-edges of ``tck`` whatever ``tms`` is. The block has no boundary-scan register,
-because its pins are not chip pins.
+The controller follows the IEEE 1149.1 state machine with a 4-bit instruction
+register, whose capture value is 0b0101. ``tms`` and ``tdi`` are sampled on the
+rising edge of ``tck``, at 20 MHz at most. ``tdo`` and ``tdo_en`` change on the
+falling edge. ``tdo_en`` is high from the falling edge in Shift-IR or Shift-DR
+to the falling edge in the following Exit1 state, and ``tdo`` is 0 while
+``tdo_en`` is low. The instruction register and every data register shift
+from ``tdi`` towards ``tdo``, least significant bit first. A new instruction
+takes effect at the rising edge that leaves Update-IR, and the action of
+Update-DR takes place at the rising edge that leaves Update-DR. The block has
+no boundary-scan register, because its pins are not chip pins.
+
+The controller is reset in two ways. ``trst_n`` low puts it into
+Test-Logic-Reset at once and clears its registers asynchronously. After
+``trst_n`` rises, the controller stays in Test-Logic-Reset for two rising
+edges of ``tck`` whatever ``tms`` is, and follows ``tms`` from the third edge
+on. Five rising edges of ``tck`` with ``tms`` at 1 also bring it to
+Test-Logic-Reset from any state. In Test-Logic-Reset the instruction register
+holds IDCODE. Neither reset affects a BIST run or its results. A start request
+that is still crossing to ``clk`` when ``trst_n`` falls can be lost.
 
 9.2 Instructions
 ----------------
 
-The instruction set is given below. Codes not listed select BYPASS.
+The instructions are listed below. Every code other than 0x1, 0x8, 0x9 and
+0xA selects the 1-bit bypass register.
 
 .. table:: TAP instructions
 
-   ====== ============== ======= =================================================================
-   Code   Name           Length  Data register
-   ====== ============== ======= =================================================================
-   0x1    IDCODE         32      0x10A0_C001, loaded at Capture-DR; selected after reset
-   0x8    BIST_CTRL      25      [0] start; [15:1] diagnostic macro mask, bit n+1 for macro n;
-                                 [24:16] diagnostic address. Captures 0. Update-DR with bit 0 set
-                                 sends a start request with the mask and address.
-   0x9    BIST_STATUS    3       [0] done; [1] busy; [2] pass, all macros without failure
-   0xA    BIST_RESULT    150     bits 10n+9 to 10n hold the result of macro n. Captured while done
-                                 is high, and 0 otherwise.
-   0xF    BYPASS         1       captures 0
-   ====== ============== ======= =================================================================
+   ========== ============== ======= ============================ ==================================
+   Code       Instruction    Length  Capture-DR loads             Update-DR
+   ========== ============== ======= ============================ ==================================
+   0x1        IDCODE         32      0x10A0_C001                  no action
+   0x8        BIST_CTRL      25      0                            sends a start request when bit 0 is
+                                                                  1, with bits 24:1 (section 9.3)
+   0x9        BIST_STATUS    3       pass, busy and done          no action
+   0xA        BIST_RESULT    150     the fifteen results while    no action
+                                     they are held, 0 otherwise
+   0x0, 0x2   BYPASS         1       0                            no action
+   to 0x7,
+   0xB to 0xF
+   ========== ============== ======= ============================ ==================================
 
-BIST_STATUS.done is set at the end of a run and stays set until the next start
-or ``rst_n``. BIST_STATUS.busy is set from the acceptance of the start until
-done. The status bits are synchronized from ``clk`` and lag it by up to three
-periods of ``tck``.
+IDCODE is selected after either reset. BIST_CTRL cannot be read back, because
+it captures 0.
+
+9.3 Data registers
+------------------
+
+The fields of the IDCODE register are given below.
+
+.. table:: IDCODE fields
+
+   ======== ==================== =========
+   Bits     Field                Value
+   ======== ==================== =========
+   31:28    version              0x1
+   27:12    part number          0x0A0C
+   11:1     manufacturer         0x000
+   0        fixed                1
+   ======== ==================== =========
+
+The fields of BIST_CTRL are given below. The register is loaded by a DR scan
+and acts at Update-DR.
+
+.. table:: BIST_CTRL fields
+
+   ======== ==================== ===============================================================
+   Bits     Field                Function
+   ======== ==================== ===============================================================
+   0        start                1 sends a start request at Update-DR. 0 sends nothing.
+   15:1     diagnostic mask      bit ``n + 1`` names macro ``n`` for a diagnostic run (section
+                                 8.5). 0 for a normal run.
+   24:16    diagnostic address   address of the diagnostic compare, used only with a mask
+   ======== ==================== ===============================================================
+
+The start request is a one-cycle pulse on ``tck`` that the crossing to ``clk``
+takes only if it is ready in that cycle. It is ready once the ``clk`` domain
+has left reset and the previous start has been acknowledged, which takes about
+six ``tck`` cycles at the nominal clocks, so a program that follows section 8.4
+does not lose a start. A start sent while ``rst_n`` is low or the ``clk``
+domain is still leaving reset is dropped without notice.
+
+The fields of BIST_STATUS are given below.
+
+.. table:: BIST_STATUS fields
+
+   ======== ============ ==============================================================
+   Bits     Field        Meaning
+   ======== ============ ==============================================================
+   0        done         1 from the end of a run until the next accepted start or
+                         ``rst_n``
+   1        busy         1 from the acceptance of a start until done
+   2        pass         1 with done when all fifteen fail flags are 0. 0 while a run
+                         is active and after ``rst_n``.
+   ======== ============ ==============================================================
+
+The three bits are synchronized from ``clk`` each through its own two-flop
+synchronizer, so a change reaches Capture-DR after two to three rising edges
+of ``tck``. ``trst_n`` clears the synchronizers, which show the engine's values
+again before the first BIST_STATUS capture that can follow the reset.
+
+The fields of BIST_RESULT are given below, for macro ``n`` from 0 to 14 as
+numbered in section 8.3.
+
+.. table:: BIST_RESULT fields
+
+   ================== =================== ==================================================
+   Bits               Field               Meaning
+   ================== =================== ==================================================
+   10n + 8 to 10n     first fail address  address of the first read of macro ``n`` that
+                                          failed, 0 if none
+   10n + 9            fail                1 if a read of macro ``n`` failed
+   ================== =================== ==================================================
+
+Capture-DR loads the results only while they are held, that is while the
+synchronized done is 1 and no start has been sent since done was last seen at
+0. In every other case it loads 0, so a capture never samples results that
+are changing.
 
 10 Scan protocol
 ================
 
-The block has eight mux-D scan chains from ``scan_in[n]`` to ``scan_out[n]``,
-balanced to within one flip-flop and stitched in placement order. A lockup
-latch sits at every change of clock domain along a chain. The protocol is:
+10.1 Chains
+-----------
 
-1. Hold ``test_mode`` at 1. Every domain then runs on ``scan_clk`` and takes
-   its reset from ``rst_n``.
+The flow replaces every flip-flop of the block by a mux-D scan flip-flop with
+asynchronous clear (``sg13g2_sdfrbpq``) after floorplanning, and stitches them
+after global placement into eight chains, chain ``n`` from ``scan_in[n]`` to
+``scan_out[n]``. The chains are balanced to within one register, ordered by
+placement, and each starts and ends on a ``clk`` register. The macros and the latches of the clock gates are not in the
+chains. In test mode every domain runs on ``scan_clk``, through its own clock
+multiplexer and clock tree, as given below with the register counts of the
+signed-off layout.
+
+.. table:: Scan clock of each domain
+
+   =========== ==================== ====================================== ========== ======
+   Domain      Multiplexer          Active edge of ``scan_clk``            Registers  Chain
+   =========== ==================== ====================================== ========== ======
+   ``clk``     ``u_clk_mux``        rising                                 9,011      0 to 7
+   ``pix_clk`` ``u_pix_clk_mux``    rising                                 54         7
+   ``tck``     ``u_tck_mux``        rising, falling for ``u_tap.tdo`` and  239        6
+                                    ``u_tap.tdo_en``
+   =========== ==================== ====================================== ========== ======
+
+The registers of the ``pix_clk`` and ``tck`` domains each form one segment
+inside a ``clk`` chain. A lockup latch (``sg13g2_dllrq_1``) is placed at every
+change of domain along a chain, four in the signed-off layout. Its gate is
+the clock of the register ahead of it, and it is open while that clock is
+low. The three domain trees are balanced for ``scan_clk`` but remain separate
+trees, and the latch passes each bit half a period after the launching edge,
+so the shift across the domain boundary holds whatever the skew between the
+trees. A lockup latch adds no shift cycle.
+
+The two falling-edge registers of the TAP, ``u_tap.tdo_en`` and
+``u_tap.tdo``, follow the first rising-edge register of the ``tck`` segment.
+The first of them takes that register's bit at the falling edge of the same
+cycle and adds no shift cycle, so chain 6 shifts in one cycle fewer than it
+has registers.
+
+10.2 Chain order file
+---------------------
+
+The flow writes the chain order to ``scan_chains.txt`` when it stitches the
+chains, in the results folder of its variant, beside the final database
+(``build/flow/results/ihp-sg13g2/nyasa_aoc/v4_eco_eco/scan_chains.txt`` for the
+signed-off layout). Each ECO stage copies the file into the results of its
+own variant and rewrites it where it reorders synchronizer stages. The
+hand-off views carry it as ``nyasa_aoc_scan_chains.txt``. The file holds one
+section per chain, with the lines below.
+
+.. table:: Lines of the chain order file
+
+   ============ ===================================================================================
+   Line         Fields
+   ============ ===================================================================================
+   header       ``chain N  scan_in[N] to scan_out[N]  registers R  shift cycles S``, with ``R``
+                the count of registers and ``S`` the count of shift cycles
+   register     instance name, domain clock (``clk``, ``pix_clk`` or ``tck``), active edge
+                (``rising`` or ``falling``), x and y of the cell centre in um
+   lockup latch ``latch``, instance name, then the domains it joins (``clk to tck``)
+   ============ ===================================================================================
+
+The registers are listed in shift order from ``scan_in[N]`` to
+``scan_out[N]``. The first register listed takes ``scan_in[N]`` at its scan
+input, and the last one drives ``scan_out[N]``. The port buffers and hold
+delay cells on the scan ports add no stage. A latch line stands between the
+two registers that the latch joins. The domain clock names the functional
+clock of the register's domain, and in test mode every domain runs on
+``scan_clk``. For the signed-off layout the file gives the figures below.
+
+.. table:: Chains of the signed-off layout
+
+   ======== ========== ============= ===============================================
+   Chain    Registers  Shift cycles  Lockup latches
+   ======== ========== ============= ===============================================
+   0 to 5   1,163      1,163         none
+   6        1,163      1,162         ``clk to tck`` and ``tck to clk``
+   7        1,163      1,163         ``clk to pix_clk`` and ``pix_clk to clk``
+   ======== ========== ============= ===============================================
+
+The chains hold 9,304 registers. A load or an unload takes as many shift
+cycles as the longest chain, 1,163, and the shorter chain 6 takes one pad bit
+ahead of its pattern. The file is written anew for each layout, and its
+header counts take precedence over the figures above.
+
+10.3 Test pins, resets and clock gates
+--------------------------------------
+
+The test pins and the resets are held as below in the two scan modes.
+
+.. table:: Pins in the scan modes
+
+   ============== =========== =========== =================================================
+   Pin            Shift       Capture     Effect when ``test_mode`` is 1
+   ============== =========== =========== =================================================
+   ``test_mode``  1           1           selects ``scan_clk`` in the three clock
+                                          multiplexers and takes every domain's reset from
+                                          ``rst_n``, bypassing the synchronizers
+   ``scan_en``    1           0           1 selects the scan input of every register and
+                                          opens every clock gate
+   ``scan_clk``   shift       one pulse   clock of every register and macro port
+                  clock
+   ``rst_n``      1           1           asynchronous clear of every register of all
+                                          three domains
+   ``pix_rst_n``  1           1           clears only ``u_pix_rst_sync`` and the two
+                                          capture flip-flops of ``u_pix_peer_reset``
+   ``trst_n``     1           1           clears only ``u_trst_sync``
+   ============== =========== =========== =================================================
+
+``rst_n`` low in either mode would clear the chains, and ``pix_rst_n`` and
+``trst_n`` low would clear the synchronizer registers that are part of the
+chains. The clears are therefore neither timed nor tested by scan patterns.
+The peer-reset indication from ``pix_clk`` to ``clk`` is held inactive in test
+mode. ``clk``, ``pix_clk`` and ``tck`` are not used in test mode.
+
+The 132 clock gates (``sg13g2_slgcp_1``) take ``scan_en`` on their test
+enable. In shift every gate is open, so every register shifts on every
+``scan_clk`` edge. In capture each gate passes the pulse only when its
+functional enable, computed from the chain contents, is 1. The gates serve
+the AHB-Lite CTRL, SHIFT and GAIN registers, the accumulator entries of the
+lanes, the slope queue entries, the two capture registers of each matrix bank
+and the port B capture register of the command memory.
+
+10.4 Memories in the scan modes
+-------------------------------
+
+The macros are not in the chains, but in test mode both of their ports and
+their BIST clocks run on ``scan_clk``. Their enables, their addresses and
+BIST_EN come from scan registers and are not forced off in test mode, so the
+macros are read and written at random in shift and capture, and BIST_EN can
+change while an enable is high. Their contents are lost, and the pattern
+generator must take every macro output, and so the capture registers at the
+macro outputs after a capture pulse, as unknown. The host reloads the
+memories after scan test.
+
+10.5 Protocol
+-------------
+
+A scan test proceeds as below.
+
+1. With ``clk``, ``pix_clk``, ``tck`` and ``scan_clk`` all low, set
+   ``test_mode`` to 1, and hold it there for the whole test. The clock
+   multiplexers are plain multiplexers, so a change of ``test_mode`` while a
+   clock is high can cut a pulse short.
 2. Hold ``rst_n``, ``pix_rst_n`` and ``trst_n`` at 1 through shift and
-   capture. Hold ``scan_en`` at 1, and shift with ``scan_clk`` at up to 50
-   MHz. ``scan_in`` is sampled on the rising edge and ``scan_out`` changes
-   after it.
-3. Set ``scan_en`` to 0 and give one capture pulse of ``scan_clk``.
-4. Set ``scan_en`` to 1 and shift the response out while the next pattern is
-   shifted in.
+   capture.
+3. With ``scan_clk`` low, set ``scan_en`` to 1. Shift with ``scan_clk`` at
+   50 MHz at most and a 50% duty cycle, for the shift count of the longest
+   chain. ``scan_in`` is sampled on the rising edge, and ``scan_out`` changes
+   after it, so it is strobed before the next rising edge. After as many
+   shift cycles as the chain's count, the bit shifted in first sits in the
+   last register listed in the chain order file. The first bit out is that
+   register's content, which is on ``scan_out`` before the first shift edge.
+4. With ``scan_clk`` low, set ``scan_en`` to 0, give one pulse of
+   ``scan_clk``, and set ``scan_en`` back to 1 with ``scan_clk`` low.
+5. Shift the response out while the next pattern is shifted in, and repeat
+   from step 4.
+6. To leave scan test, stop ``scan_clk`` low, set ``scan_en`` and then
+   ``test_mode`` to 0 with every clock low, and apply ``rst_n``,
+   ``pix_rst_n`` and ``trst_n`` as in section 3.2, because every register
+   holds scan data.
 
-The macros are not part of the chains. Their outputs are captured only
-through the functional paths. The chain lengths and their order are written
-by the flow for each layout.
+``test_mode`` and ``scan_en`` are held constant by case analysis in the
+timing sign-off of the shift and capture modes, so their changes are not
+timed. The flow assumes idle ``scan_clk`` cycles around each change of
+``scan_en``. How many are needed has not been derived from timing. The port
+budgets of the scan pins are given in the Nyasa-AOC integration notes,
+section 4.

@@ -256,8 +256,10 @@ the macro pins, around each change of BIST_EN.
 The clocks are asynchronous to each other. Each domain clock passes a
 ``clock_mux`` wrapper that selects ``scan_clk`` when ``test_mode`` is 1.
 Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1`` with the
-test enable on ``scan_en``. They gate the accumulator entries, the lane
-capture registers and the register file.
+test enable on ``scan_en``. They gate the accumulator entries of each lane,
+the slope-queue entries, the control, shift and gain registers of the
+register file, the engine and host read-capture registers of each bank, and
+the port B capture register of the command memory.
 
 .. table:: Clock domains
 
