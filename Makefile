@@ -283,10 +283,12 @@ own-checks: reset-sim check-layout gatesim-layout gatesim-faults
 # second on sign-off's extraction of the first round's result (run E: the
 # first round met setup by 0.101 ns on its own extraction, and sign-off's
 # read one input path 1.4 ps short). A round that fails its own check leaves
-# the variant before it. The variant left is signed off in full against the
-# release bars and recorded, then the project's own checks run on it and its
-# hand-off views are written.
+# the variant before it. The variant left is signed off in full, then the
+# project's own checks run on it and its hand-off views are written. A
+# release run compares its figures with runs/signoff.csv, and sign-off
+# writes that record only in a run of its own: SIGNOFF_MODE=--record.
 VARIANT_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)
+SIGNOFF_MODE   ?= --release
 
 signoff: finish
 	variant=$(FLOW_VARIANT); \
@@ -298,7 +300,7 @@ signoff: finish
 	if $(MAKE) -o $(VARIANT_RESULTS)/$$variant/6_final.odb -o $(VARIANT_RESULTS)/$$variant/6_final.gds eco \
 	     FLOW_VARIANT=$$variant ECO_SPEF=$$extraction/parasitics; then variant=$${variant}_eco; else \
 	  echo "signoff: ECO round 2 failed, keeping $$variant"; fi; \
-	signoff run signoff/nyasa_aoc.toml -D variant=$$variant -j $(NUM_CORES) --release --record; status=$$?; \
+	signoff run signoff/nyasa_aoc.toml -D variant=$$variant -j $(NUM_CORES) $(SIGNOFF_MODE); status=$$?; \
 	$(MAKE) own-checks OWN_ODB=$(VARIANT_RESULTS)/$$variant/6_final.odb \
 	  OWN_LOGS=$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$$variant || status=1; \
 	$(MAKE) -o $(VARIANT_RESULTS)/$$variant/6_final.odb -o $(VARIANT_RESULTS)/$$variant/6_final.gds views \

@@ -100,14 +100,15 @@ Verilator, Icarus Verilog and KLayout's Python module (for the picture).
 | `make ci` | bench, coverage and mutants, the four-state reset simulation, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make place`, `make report-place` | the flow through detailed placement, and its timing, channel density and picture |
 | `make grt`, `make route`, `make finish` | the flow through global route, detailed route, and the final database and GDS |
-| `make signoff` | the flow to GDS, ECO round 1 on the flow's extraction and round 2 on sign-off's, the full sign-off run with `--record`, and the project's own checks |
-| `make reset-sim`, `make check-layout`, `make gatesim-layout` | the own checks: four-state reset simulation, layout targets, scan shift and BIST on the routed netlist |
+| `make signoff` | the flow to GDS, ECO round 1 on the flow's extraction and round 2 on sign-off's, the full sign-off run with `--release --record`, the project's own checks, and the hand-off views |
+| `make reset-sim`, `make check-layout`, `make gatesim-layout`, `make gatesim-faults` | the own checks: four-state reset simulation, layout targets, scan shift and BIST on the routed netlist, and BIST with a stuck cell in a macro of each type |
 | `make eco` | the ECO round on the routed database, with the flow's extraction or `ECO_SPEF=DIR` |
-| `make views`, `make picture` | LEF, Liberty per corner, netlist, SPEF and SDC; the GDS picture |
+| `make views`, `make picture` | the hand-off views in `build/views` (GDS, LEF, netlist, chain file, and SPEF and Liberty for each corner, SDC for each mode); the GDS picture |
 
 ## Documents
 
 - `doc/specification.rst`: the design, its pipeline, clocking, floorplan and power.
-- `doc/interface.rst`: ports, registers, protocols, TAP instructions and scan protocol.
+- `doc/interface.rst`: ports, registers, protocols, the BIST test program, TAP instructions and scan protocol.
+- `doc/integration.rst`: pins, supply points, budgets, modes, hand-off views and what was not checked.
 - `doc/design_review.rst`: review findings and the runs that cover them.
 - `runs/README.rst`: the run table and records.
