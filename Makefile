@@ -25,7 +25,7 @@ MODES    = func bist shift capture
 
 .PHONY: all synth floorplan place cts grt route finish views ci-place check-floorplan \
         report-place eco picture clean-flow bench ci-bench ci-early ci signoff reset-sim check-layout \
-        gatesim-layout gatesim-faults own-checks FORCE
+        gatesim-layout gatesim-faults gatesim-timing own-checks FORCE
 
 all: place
 
@@ -277,7 +277,12 @@ gatesim-faults: $(OWN_ODB)
 	tests/gatesim/run.sh --odb $< --work build/tests/gatesim_faults --only bist --simulator icarus \
 	  $(foreach fault,$(GATESIM_FAULTS),--fault $(fault))
 
-own-checks: reset-sim check-layout gatesim-layout gatesim-faults
+# BIST, scan shift and the stuck-cell BIST again with the routed delays of
+# the typical corner (Icarus, SDF)
+gatesim-timing: $(OWN_ODB)
+	tests/gatesim/timing.sh --odb $< $(foreach fault,$(GATESIM_FAULTS),--fault $(fault))
+
+own-checks: reset-sim check-layout gatesim-layout gatesim-faults gatesim-timing
 
 # Two ECO rounds follow the flow: the first on the flow's own extraction, the
 # second on sign-off's extraction of the first round's result (run E: the

@@ -1,0 +1,20 @@
+# ==============================================================================
+# write_sdf.tcl  Typical corner SDF of the routed database
+# ==============================================================================
+
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ODB)
+
+# Parasitics before constraints, as sign-off reads them
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# OpenSTA leaves the clear arcs of the registers out of delay calculation
+# unless told, and would write every reset to Q delay as zero
+set sta_preset_clear_arcs_enabled 1
+
+write_sdf -divider . -include_typ -digits 4 -no_timestamp $::env(SDF)
