@@ -231,3 +231,10 @@ The following were not checked, and the chip team should know them.
   measured. The chains were shifted in a gate-level simulation of the final
   netlist, and BIST was run there over all fifteen macros, including a run
   with a stuck cell in a macro of each type (README, results table).
+* The gate-level runs with routed delays use the typical corner only, and
+  Icarus applies no timing check, no conditional arc, and none of the wire
+  delays at the macro pins (5,061 wires, 4.9 ps on average) or on bus port
+  bits driven through an assign (10 wires). The macro models take their
+  slowest output bit for the whole bus, and the BIST clock pins are given
+  the functional clock's access time, for which the macro Liberty has no
+  arc. Setup and hold are judged by the static timing sign-off alone.
