@@ -578,7 +578,7 @@ expected values are those of a sound block.
    ==== ============================================= ======================= ==========================
 
 Done must be seen within 50,000 ``clk`` cycles (417 us at 120 MHz) of the
-Update-DR of step 3. A gate-level run of the signed-off layout at the nominal
+Update-DR of step 3. A gate-level run of the layout of release 1.0 at the nominal
 clocks saw done at the TAP 5,406 ``clk`` cycles after it (45 us). At the
 nominal clocks a program can also stay in Run-Test/Idle for 1,000 ``tck``
 cycles (50 us) instead of polling, and then read BIST_STATUS twice.
@@ -742,7 +742,7 @@ after global placement into eight chains, chain ``n`` from ``scan_in[n]`` to
 placement, and each starts and ends on a ``clk`` register. The macros and the latches of the clock gates are not in the
 chains. In test mode every domain runs on ``scan_clk``, through its own clock
 multiplexer and clock tree, as given below with the register counts of the
-signed-off layout.
+layout of release 1.0.
 
 .. table:: Scan clock of each domain
 
@@ -757,7 +757,7 @@ signed-off layout.
 
 The registers of the ``pix_clk`` and ``tck`` domains each form one segment
 inside a ``clk`` chain. A lockup latch (``sg13g2_dllrq_1``) is placed at every
-change of domain along a chain, four in the signed-off layout. Its gate is
+change of domain along a chain, four in the layout of release 1.0. Its gate is
 the clock of the register ahead of it, and it is open while that clock is
 low. The three domain trees are balanced for ``scan_clk`` but remain separate
 trees, and the latch passes each bit half a period after the launching edge,
@@ -775,8 +775,8 @@ has registers.
 
 The flow writes the chain order to ``scan_chains.txt`` when it stitches the
 chains, in the results folder of its variant, beside the final database
-(``build/flow/results/ihp-sg13g2/nyasa_aoc/v4_eco_eco/scan_chains.txt`` for the
-signed-off layout). Each ECO stage copies the file into the results of its
+(``build/flow/results/ihp-sg13g2/nyasa_aoc/base_eco_eco/scan_chains.txt`` for
+the layout of release 1.0). Each ECO stage copies the file into the results of its
 own variant and rewrites it where it reorders synchronizer stages. The
 hand-off views carry it as ``nyasa_aoc_scan_chains.txt``. The file holds one
 section per chain, with the lines below.
@@ -799,9 +799,9 @@ input, and the last one drives ``scan_out[N]``. The port buffers and hold
 delay cells on the scan ports add no stage. A latch line stands between the
 two registers that the latch joins. The domain clock names the functional
 clock of the register's domain, and in test mode every domain runs on
-``scan_clk``. For the signed-off layout the file gives the figures below.
+``scan_clk``. For the layout of release 1.0 the file gives the figures below.
 
-.. table:: Chains of the signed-off layout
+.. table:: Chains of the layout of release 1.0
 
    ======== ========== ============= ===============================================
    Chain    Registers  Shift cycles  Lockup latches

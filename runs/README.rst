@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each run below was made with ``NUM_CORES=8`` from the project root. Records
-of the runs that decided something are listed beside them.
+Each run below was made with ``NUM_CORES=8`` from the project root, except
+the release 1.0 rows, which come from one ``make signoff NUM_CORES=10`` in a
+fresh clone of 63696dd. Records of the runs that decided something are
+listed beside them.
 
 1. Run table
 ------------
@@ -36,6 +38,10 @@ Run E, ECO round 1   ECO, own STA   +0.101    0.00      +0.045     n/a       0  
 Run E, ECO round 1   GDS, sign-off  -0.001    -0.001    met        0         0    1,119,097      ``closure_pass.rst``
 Run E, ECO round 2   ECO, own STA   +0.025    0.00      +0.059     n/a       0    1,119,378      ``closure_pass.rst``
 Run E, ECO round 2   GDS, sign-off  +0.032    0.00      +0.010     0         0    1,119,378      ``closure_pass.rst``
+Release 1.0          GDS, flow      -0.045    -0.309    -0.011     0         0    n/a            ``release_1_0.rst``
+Release 1.0          ECO 1, own     +0.117    0.00      +0.060     n/a       0    n/a            ``release_1_0.rst``
+Release 1.0          ECO 2, own     +0.117    0.00      +0.059     n/a       0    n/a            ``release_1_0.rst``
+Release 1.0          GDS, sign-off  +0.117    0.00      +0.033     0         0    1,118,634      ``release_1_0.rst``
 ===================  =============  ========  ========  =========  ========  ===  =============  =========================
 
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.
@@ -55,6 +61,11 @@ check alone (``--only``), whose worst setup is ``tdo_en`` in the scan modes,
 the round 1 row the full run, whose one miss is the AHB input path of
 ``closure_pass.rst`` section 4, and the round 2 row the full run that gave
 SIGNOFF PASS (``build/signoff/fullE2``).
+
+The release 1.0 rows are the flow's final database as the first ECO round
+reads it (its own extraction, slow and fast scaled), the two ECO rounds'
+own timing, and the release sign-off run, which compared its figures with
+run E's record.
 
 The wire estimate against extraction is recorded in ``rc_calibration.rst``
 (run C, fit) and ``eight_lane_pass.rst`` (run D, check), and the clock plan

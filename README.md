@@ -12,70 +12,83 @@ OpenROAD-flow-scripts.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed GDS of run E after its second ECO round (twelve
-512 x 64 banks in four rows with the eight lanes in the two channels between
-them, the map, references and command memory along the south edge, and the
-TopMetal1 and TopMetal2 grid over all).
+The picture is the GDS of release 1.0 (twelve 512 x 64 banks in four rows
+with the eight lanes in the two channels between them, the map, references
+and command memory along the south edge, and the TopMetal1 and TopMetal2
+grid over all).
+
+## Release 1.0
+
+Release 1.0 is built from commit 63696dd. Its figures come from one `make
+signoff NUM_CORES=10` in a fresh clone of that commit with an empty `build/`: the
+flow to GDS, two ECO rounds, the sign-off command against the release bars,
+the project's own checks and the hand-off views, in one run that ended with
+SIGNOFF PASS and every own check passing (`runs/release_1_0.rst`). Later
+commits change only records and documents.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure, with the run that gave it. Commits are those of this repository. Run
-E is the 8-lane design (RTL of 583a99c) rebuilt from placement with the flow
-of c1bb9c3 and taken through two ECO rounds (3086e34, then 9656a60) on the
-routed database; its full sign-off is `build/signoff/fullE2`, and
-`runs/closure_pass.rst` records it against run D (`runs/eight_lane_pass.rst`).
+The table gives each target of the specification against the figure that
+release 1.0's run measured, unless another run is named. Commits are those
+of this repository.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.032 ns in `func` and `bist` (+0.201 ns in `shift` and `capture`) | run E, ECO round 2, 9656a60 |
-| Hold, every mode and corner | WNS >= 0 | +0.010 ns at fast in `shift` and `capture` (+0.060 ns in `func` and `bist`) | run E, ECO round 2, 9656a60 |
-| Recovery, removal, output setup and hold in every mode | WNS >= 0 | met | run E, ECO round 2, 9656a60 |
-| Pixel clock, TCK | 20 ns, 50 ns | met | run E, ECO round 2, 9656a60 |
-| Loop latency | <= 150 cycles | 114 cycles | bench `test=workload`, 583a99c |
-| Commit period, back-to-back frames | <= 3,222 cycles at 8 lanes | 3,178 cycles | bench `test=workload`, 583a99c |
-| Cells (specification's estimate) | about 31,000 | 38,284 without ABC buffers (47,674 with the 9,390 ABC buffers that the floorplan removes) | synthesis, 583a99c |
-| Outline | 1.6:1 from 53%, die 5.00 to 5.15 mm2 | core 2,839.20 x 1,776.60 um, 52.9%, die 5.138 mm2 | run E, 583a99c |
-| Macro clock pins | within 0.3 ns after the register mean | 0.36 ns before to 0.18 ns after (run D: up to 1.13 ns after) | run E, c1bb9c3 |
-| Scan chains | 8, within one flop | 8 chains of 1,163 registers, 4 lockup latches; all shift as listed on the routed netlist | run E, ECO round 2, `tests/gatesim` |
-| BIST of all macros | within 50,000 cycles | 5,406 cycles on the routed netlist, every macro passes | run E, ECO round 2, `tests/gatesim` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | 17 of 17 bench items; coverage and both mutant bars pass (survivors argued in `runs/bench_and_mutants.rst`) | run E, ECO round 2, 9656a60 |
-| Clock-pin slew, port skew | 150 ps; 0.5, 0.6 and 1.5 ns | 42 ps; worst port skew 0.27 ns (`clk`) | run E, ECO round 2, 9656a60 |
-| Slew, capacitance, fanout | Liberty's limits | met at every corner | run E, ECO round 2, 9656a60 |
-| Port buffers | every signal port | met (six scan ports buffered by the ECO) | run E, ECO round 2, 9656a60 |
-| Hold buffers | < 10% of cell area | 3.13% | run E, ECO round 2, `flow/check_layout.tcl` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | run E, ECO round 2, `flow/check_layout.tcl` |
-| Routing, antennas, LVS, equivalence | clean | pass | run E, ECO round 2, 9656a60 |
-| Static IR drop | <= 1.6% at the heavier workload | 0.43% (5.2 mV) at all-bank BIST, 96.8 mW | run E, ECO round 2, 9656a60 |
-| Crossings | every crossing a listed scheme | met | run E, ECO round 2, 9656a60 |
-| DRC | clean | no marker in any rule group of the kit's deck (density not checked) | run E, ECO round 2, 9656a60 |
-| Goals | die area, bench figures | all four pass | run E, ECO round 2, 9656a60 |
+| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.117 ns in `func` and `bist` (+1.047 ns in `shift` and `capture`) | release 1.0, 63696dd |
+| Hold, every mode and corner | WNS >= 0 | +0.033 ns at fast in `shift` and `capture` (+0.059 ns in `func` and `bist`) | release 1.0, 63696dd |
+| Recovery, removal, output setup and hold in every mode | WNS >= 0 | met | release 1.0, 63696dd |
+| Pixel clock, TCK | 20 ns, 50 ns | met | release 1.0, 63696dd |
+| Loop latency | <= 150 cycles | 114 cycles | bench `test=workload`, release 1.0 |
+| Commit period, back-to-back frames | <= 3,222 cycles at 8 lanes | 3,178 cycles | bench `test=workload`, release 1.0 |
+| Cells (specification's estimate) | about 31,000 | 38,284 without ABC buffers (47,674 with the 9,390 ABC buffers that the floorplan removes) | synthesis, release 1.0 |
+| Outline | 1.6:1 from 53%, die 5.00 to 5.15 mm2 | core 2,839.20 x 1,776.60 um, 52.9%, die 5.138 mm2 | release 1.0, 63696dd |
+| Macro clock pins | within 0.3 ns after the register mean | 0.23 ns before to 0.20 ns after, slow corner | release 1.0, `flow/check_layout.tcl` |
+| Scan chains | 8, within one flop | 8 chains of 1,163 registers, 4 lockup latches; every chain shifts as listed on the routed netlist, without delays and with typical routed delays | release 1.0, `tests/gatesim` |
+| BIST of all macros | within 50,000 cycles | 5,406 cycles on the routed netlist, every macro passes; a stuck cell in a macro of each type is reported at its word; without delays and with typical routed delays | release 1.0, `tests/gatesim` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | 17 of 17 bench items; coverage and both mutant bars pass (survivors argued in `runs/bench_and_mutants.rst`) | release 1.0, 63696dd |
+| Clock-pin slew, port skew | 150 ps; 0.5, 0.6 and 1.5 ns | 40 ps; worst port skew 0.32 ns | release 1.0, 63696dd |
+| Slew, capacitance, fanout | Liberty's limits | met at every corner | release 1.0, 63696dd |
+| Port buffers | every signal port | met | release 1.0, 63696dd |
+| Hold buffers | < 10% of cell area | 2.88% | release 1.0, `flow/check_layout.tcl` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | release 1.0, `flow/check_layout.tcl` |
+| Routing, antennas, LVS, equivalence | clean | pass | release 1.0, 63696dd |
+| Static IR drop | <= 1.6% at the heavier workload | 0.44% (5.2 mV) at all-bank BIST, 97.3 mW | release 1.0, 63696dd |
+| Crossings | every crossing a listed scheme | met | release 1.0, 63696dd |
+| DRC | clean | no marker in the kit's main rules (release run) or its extra rules (`--only drc` on the identical layout of the fe920d1 clean run); density not checked | release 1.0, 63696dd |
+| Goals, record | die area, bench figures; within 2% of `runs/signoff.csv` | all four goals pass; every recorded figure within 2% of run E's record | release 1.0, 63696dd |
 
 ## Status
 
-The design is signed off: `signoff run` gave SIGNOFF PASS on run E after
-its second ECO round, with every check that applies passing in `func`,
-`shift`, `capture` and `bist` at every corner (29 passed; frozen, rebuilt,
-levels, faults and record do not apply), and `signoff/pending` is empty.
-The project's own checks passed on the same database: layout targets, scan
-shift and BIST on the routed netlist, and the four-state reset simulation.
+Release 1.0 is signed off. `signoff run --release` gave SIGNOFF PASS on
+the database that `make signoff` built from a clean checkout of 63696dd,
+with every check that applies passing in `func`, `shift`, `capture` and
+`bist` at every corner (30 passed; frozen, rebuilt, levels and faults do
+not apply), and `signoff/pending` is empty. The project's own checks
+passed on the same database: the four-state reset simulation, the layout
+targets, scan shift and BIST on the routed netlist without delays (Icarus
+and Verilator) and with typical-corner routed delays (Icarus with SDF), and
+BIST with one stuck cell in a macro of each type, each reported through
+the TAP at its own word. The release run's sign-off leaves out the kit's
+extra DRC rules, as sign-off does for a release of this size, so they were
+run on their own on the identical layout of the first clean run, and found
+no marker (`runs/release_1_0.rst`).
 
-What closed it against run D: the tree builder's delay-buffer chains are
-gathered at their heads, so no macro clock crosses a bank row (bank 3's
-`A_CLK` went from 1.13 ns after the register mean to 0.36 ns before it);
-clock buffers over the fanout limit are cloned; repair runs again after the
-antenna diodes and with margins for the slow corner's capacitance scale;
-the stitch keeps synchronizer first stages away from lockup latches; and
-the scripted ECO stage buffers the scan ports, upsizes the drivers of slew
-misses, adds a repeater at `tdo_en` and repairs hold on the extracted
-layout (`runs/closure_pass.rst`).
+The record in `runs/signoff.csv` is run E's (`runs/closure_pass.rst`),
+which was signed off with the extra rules included; the release run's
+figures lie within 2% of it, as its record check requires. The flow is
+repeatable at a fixed thread count: two clean runs at `NUM_CORES=10`
+gave the same routed netlist and DEF.
 
-Run E was built in steps (placement to GDS at c1bb9c3, ECO round 1 at
-3086e34, round 2 at 9656a60), so one `make signoff NUM_CORES=6` was also run
-on a fresh clone of 9656a60: it gave SIGNOFF PASS as well (28 passed, DRC
-and LVS included; setup +0.117 ns, hold +0.033 ns), and the own checks
-passed on its database. The lock check found no lock to compare the limits
-against in that clone and did not apply (`runs/closure_pass.rst` section 7).
+Open, and written down in `doc/integration.rst` section 8:
+
+- The macros are not held off in test mode, so scan shift and capture read
+  and write them at random, and the pattern generator must take their
+  outputs as unknown. The RTL has no gate for it; fixing it is an RTL
+  change after release 1.0.
+- No scan patterns were generated and no fault coverage was measured.
+- The hand-off views were not checked against the layout or against flat
+  timing by any tool, electromigration was not checked, and the gate-level
+  runs with delays leave out timing checks and some wire delays.
 
 The RTL is frozen at commit 583a99c with `LANES` = 8, the count whose trial
 synthesis lay nearest the estimate of 31,000 cells; it is set once in
@@ -83,7 +96,7 @@ synthesis lay nearest the estimate of 31,000 cells; it is set once in
 733,725 um2 without the ABC buffers (9,304 registers), and the fifteen
 macros 1,936,365 um2. At 53% starting utilization and 1.6:1 they give a core
 of 2,839.20 x 1,776.60 um and a die of 2,859.36 x 1,796.76 um (5.138 mm2).
-After routing and both ECO rounds the standard cells take 1,119,378 um2.
+After routing and both ECO rounds the standard cells take 1,118,634 um2.
 
 ## Tools
 
