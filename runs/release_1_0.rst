@@ -51,7 +51,8 @@ round, and round 2, on sign-off's own extraction of round 1, cleared them.
 -----------
 
 ``signoff run signoff/nyasa_aoc.toml -D variant=base_eco_eco -j 10
---release`` gave the verdict below.
+--release`` printed the lines below, an excerpt of its check lines and its
+verdict.
 
 .. code-block:: text
 

@@ -70,7 +70,7 @@ and Verilator) and with typical-corner routed delays (Icarus with SDF), and
 BIST with one stuck cell in a macro of each type, each reported through
 the TAP at its own word. The release run's sign-off leaves out the kit's
 extra DRC rules, as sign-off does for a release of this size, so they were
-run on their own on the identical layout of the first clean run, and found
+run on their own on the identical layout of the first clean run (fe920d1), and found
 no marker (`runs/release_1_0.rst`).
 
 The record in `runs/signoff.csv` is run E's (`runs/closure_pass.rst`),
@@ -102,7 +102,8 @@ After routing and both ECO rounds the standard cells take 1,118,634 um2.
 
 The project needs the installed `signoff` command (the sign-off checks),
 OpenROAD-flow-scripts with the IHP SG13G2 platform, Yosys with `read_slang`,
-Verilator, Icarus Verilog and KLayout's Python module (for the picture).
+Verilator, Icarus Verilog, Perl (for the SDF of the runs with delays) and
+KLayout's Python module (for the picture).
 
 ## Use
 
@@ -113,8 +114,8 @@ Verilator, Icarus Verilog and KLayout's Python module (for the picture).
 | `make ci` | bench, coverage and mutants, the four-state reset simulation, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make place`, `make report-place` | the flow through detailed placement, and its timing, channel density and picture |
 | `make grt`, `make route`, `make finish` | the flow through global route, detailed route, and the final database and GDS |
-| `make signoff` | the flow to GDS, ECO round 1 on the flow's extraction and round 2 on sign-off's, the full sign-off run with `--release --record`, the project's own checks, and the hand-off views |
-| `make reset-sim`, `make check-layout`, `make gatesim-layout`, `make gatesim-faults` | the own checks: four-state reset simulation, layout targets, scan shift and BIST on the routed netlist, and BIST with a stuck cell in a macro of each type |
+| `make signoff` | the flow to GDS, ECO round 1 on the flow's extraction and round 2 on sign-off's, the full sign-off run with `--release` (`SIGNOFF_MODE=--record` writes `runs/signoff.csv` instead), the project's own checks, and the hand-off views |
+| `make reset-sim`, `make check-layout`, `make gatesim-layout`, `make gatesim-faults`, `make gatesim-timing` | the own checks: four-state reset simulation, layout targets, scan shift and BIST on the routed netlist, BIST with a stuck cell in a macro of each type, and those three runs again with typical-corner routed delays |
 | `make eco` | the ECO round on the routed database, with the flow's extraction or `ECO_SPEF=DIR` |
 | `make views`, `make picture` | the hand-off views in `build/views` (GDS, LEF, netlist, chain file, and SPEF and Liberty for each corner, SDC for each mode); the GDS picture |
 
