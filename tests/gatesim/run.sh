@@ -57,36 +57,13 @@ case "$only:$simulator" in
     *) usage; exit 2 ;;
 esac
 
-failed=0
-
-pass() { echo "PASS $*"; }
-fail() { echo "FAIL $*"; failed=1; }
-
-finish() {
-    if [ $failed -eq 0 ]; then
-        echo "RESULT gatesim PASS"
-        exit 0
-    fi
-    echo "RESULT gatesim FAIL"
-    exit 1
-}
-
-# ------------------------------------------------------------------------------
-# Inputs
-# ------------------------------------------------------------------------------
-[ -f "$odb" ]    && pass "database $odb" || fail "database $odb is missing"
-[ -f "$chains" ] && pass "chain file $chains" || fail "chain file $chains is missing"
+result_label=gatesim
+tests=$(pwd)/tests/gatesim
+source "$tests/common.sh"
 [ $failed -eq 0 ] || finish
-
-fault_args=()
-for fault in "${faults[@]}"; do
-    IFS=: read -r fault_macro fault_addr fault_bit fault_value <<<"$fault"
-    fault_args+=("+fault${#fault_args[@]}=$fault_macro:$(printf %x $((fault_addr))):$fault_bit:$fault_value")
-done
 
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
-tests=$(pwd)/tests/gatesim
 
 # Every run reads one copy, in case the flow rewrites the file meanwhile
 [ "$chains" -ef "$work/scan_chains.txt" ] || cp "$chains" "$work/scan_chains.txt"
@@ -96,18 +73,8 @@ chains=$work/scan_chains.txt
 # Netlist and cell models
 # ------------------------------------------------------------------------------
 netlist=$work/nyasa_aoc.v
-rm -f "$netlist" "$work/liberty_cells.v"
-start=$SECONDS
-if ODB=$odb NETLIST=$netlist CHAIN_FILE=$chains BREAK_CHAIN=$break_chain OPEN_CHAIN=$open_chain \
-       openroad -no_init -exit "$tests/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
-   && [ -s "$netlist" ]; then
-    grep '^write_netlist:' "$work/write_netlist.log"
-    pass "netlist written from $odb in $((SECONDS - start)) s"
-else
-    tail -5 "$work/write_netlist.log"
-    fail "netlist written from $odb (see $work/write_netlist.log)"
-    finish
-fi
+rm -f "$work/liberty_cells.v"
+write_netlist "$break_chain" "$open_chain"
 
 # The clock gate and the lockup latch come from cells.v
 liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib

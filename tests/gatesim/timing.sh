@@ -49,32 +49,15 @@ case $only in
     *) usage; exit 2 ;;
 esac
 
-failed=0
-
-pass() { echo "PASS $*"; }
-fail() { echo "FAIL $*"; failed=1; }
-
-finish() {
-    if [ $failed -eq 0 ]; then
-        echo "RESULT gatesim timing PASS"
-        exit 0
-    fi
-    echo "RESULT gatesim timing FAIL"
-    exit 1
-}
-
-# ------------------------------------------------------------------------------
-# Inputs
-# ------------------------------------------------------------------------------
-[ -f "$odb" ]    && pass "database $odb" || fail "database $odb is missing"
-[ -f "$chains" ] && pass "chain file $chains" || fail "chain file $chains is missing"
-[ -f "$spef" ]   && pass "parasitics $spef" || fail "parasitics $spef is missing"
+result_label="gatesim timing"
+tests=$(pwd)/tests/gatesim
+source "$tests/common.sh"
+[ -f "$spef" ] && pass "parasitics $spef" || fail "parasitics $spef is missing"
 [ $failed -eq 0 ] || finish
 
 mkdir -p "$work/icarus"
 work=$(cd "$work" && pwd)
 icarus=$work/icarus
-tests=$(pwd)/tests/gatesim
 
 [ "$chains" -ef "$work/scan_chains.txt" ] || cp "$chains" "$work/scan_chains.txt"
 chains=$work/scan_chains.txt
@@ -83,18 +66,7 @@ chains=$work/scan_chains.txt
 # Netlist
 # ------------------------------------------------------------------------------
 netlist=$work/nyasa_aoc.v
-rm -f "$netlist"
-start=$SECONDS
-if ODB=$odb NETLIST=$netlist CHAIN_FILE=$chains BREAK_CHAIN= OPEN_CHAIN= \
-       openroad -no_init -exit "$tests/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
-   && [ -s "$netlist" ]; then
-    grep '^write_netlist:' "$work/write_netlist.log"
-    pass "netlist written from $odb in $((SECONDS - start)) s"
-else
-    tail -5 "$work/write_netlist.log"
-    fail "netlist written from $odb (see $work/write_netlist.log)"
-    finish
-fi
+write_netlist "" ""
 
 # ------------------------------------------------------------------------------
 # SDF at the typical corner
@@ -227,11 +199,6 @@ if [ "$only" != bist ]; then
     run_bench scan_sdf +scan +chains="$chains" $access > "$work/scan_sdf.out" &
 fi
 if [ ${#faults[@]} -gt 0 ] && [ "$only" != scan ]; then
-    fault_args=()
-    for fault in "${faults[@]}"; do
-        IFS=: read -r fault_macro fault_addr fault_bit fault_value <<<"$fault"
-        fault_args+=("+fault${#fault_args[@]}=$fault_macro:$(printf %x $((fault_addr))):$fault_bit:$fault_value")
-    done
     runs+=(faults_sdf)
     run_bench faults_sdf +bist "${fault_args[@]}" $access > "$work/faults_sdf.out" &
 fi
