@@ -24,7 +24,9 @@ signoff NUM_CORES=10` in a fresh clone of that commit with an empty `build/`: th
 flow to GDS, two ECO rounds, the sign-off command against the release bars,
 the project's own checks and the hand-off views, in one run that ended with
 SIGNOFF PASS and every own check passing (`runs/release_1_0.rst`). Later
-commits change only records and documents.
+commits change records and documents, and df3bd27 moves the steps that the
+two gate-level scripts share into `tests/gatesim/common.sh` without changing
+what they check (rerun on run E's database, all passing).
 
 ## Targets and results
 
