@@ -319,3 +319,188 @@ one set per bank to one set per lane channel was reviewed in the same way
      - About 80 tracks per layer in each gap against 150 to 250 wires
        (specification 8.3).
      - Global-route overflow on the next layout.
+
+3 Release 1.1 production-test ECO
+=================================
+
+A read of release 1.0 found the faults T1 to T7. The planned change was then
+reviewed from the requirements and the specification alone, before the patch
+was written, and findings P1 to P15 come from that review. The table below
+lists each finding with its fix and the test or run that covers it. Tests
+named by path are in ``tests/``, and ``gatesim`` runs are on the netlist of
+the ECO's routed database.
+
+.. list-table:: Findings on release 1.0 and on the ECO planned for 1.1
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With ``test_mode`` at 1 the enables, addresses and BIST_EN of all
+       fifteen macros come from scan registers, so shift and capture read
+       and write them at random, and BIST_EN switches with an enable high.
+     - high
+     - A gate beside each macro holds every enable and BIST_EN at 0 while
+       ``test_mode`` is 1 (interface 10.4).
+     - ``test_hold/run.sh`` on the RTL and ``gatesim --only hold`` on the
+       netlist, each failing on release 1.0 and passing on 1.1;
+       ``cases/hold_gate_bypass.tcl`` removes one gate and fails the
+       gate-level run.
+   * - T2
+     - Port B of the command memory is read only as up(r0) on the zero
+       background, so a port B output bit stuck at 0 or two port B
+       addresses reading one word pass BIST.
+     - high
+     - A second March C- pass reads the command memory through port B and
+       writes it through port A (interface 8.1).
+     - ``gatesim --b-fault`` with an output bit stuck at 0 and at 1 and an
+       address bit stuck at 1 and at 0. On release 1.0 three pass unseen
+       and the stuck-at-1 bit is caught by element 7; on 1.1 each is
+       reported at the address that the March order gives.
+   * - T3
+     - The port B BIST read is timed in ``bist`` as a ``pix_clk`` to
+       ``clk`` crossing under a maximum delay that ignores clock latency,
+       because the kit's Liberty launches B_DOUT from B_CLK only.
+     - medium
+     - In ``bist`` a generated clock of ``clk`` on B_CLK, with the latency
+       of ``clk`` at B_BIST_CLK (``constraints/bist.sdc``).
+     - ``flow/check_bist_reads.tcl`` on the BIST read of every macro;
+       sign-off timing in ``bist``.
+   * - T4
+     - ``scan_en`` is held by case analysis in every sign-off mode, so its
+       path to about 9,300 scan multiplexers and the clock gates is timed
+       nowhere, and the idle ``scan_clk`` cycles around a capture were not
+       derived.
+     - medium
+     - ``scan_en`` is timed against ``scan_clk`` in ``shift`` and
+       ``capture``, and the protocol gives the idle cycles (interface 10.5).
+     - Sign-off timing in ``shift`` and ``capture``.
+   * - T5
+     - The supply pins lie inside the abstract's TopMetal2 blockage, and a
+       VDD line from the north edge would cross the VSS strap.
+     - high
+     - TopMetal2 stubs from each tap to the north edge, the VSS strap
+       opened where a VDD stub crosses it, pins at the edge, and the
+       abstract open around them (integration 2).
+     - Sign-off grid, routing and static drop with the supply points at the
+       new pins; ``flow/check_layout.tcl`` TopMetal2 spacing; the kit's
+       TopMetal2 rules on the changed region.
+   * - T6
+     - The per-mode figures of the README stand in no committed record, and
+       ``runs/signoff.csv`` carries run E's figures.
+     - low
+     - ``runs/release_1_0_modes.rst`` from the release run's report, and a
+       record written with ``--record`` on the released database.
+     - ``runs/release_1_0.rst``.
+   * - T7
+     - Nothing says whether the block is delivered with fill.
+     - low
+     - It is not, and the chip's fill must cover it (integration 1).
+     - None, a statement.
+   * - P1
+     - A generated clock on B_CLK gets no latency, because the macro has no
+       arc from B_BIST_CLK to B_CLK, so setup is optimistic by the ``clk``
+       insertion delay.
+     - high
+     - Its source latency is set to the propagated arrival of ``clk`` at
+       B_BIST_CLK at the session's corner.
+     - ``flow/check_bist_reads.tcl``.
+   * - P2
+     - The new clock is in no clock group, so B_DOUT paths into ``pix_clk``
+       registers are timed as synchronous in ``bist``.
+     - high
+     - Its paths to and from ``pix_clk`` take the crossing bound of
+       ``common.tcl``.
+     - Sign-off timing and crossings in ``bist``.
+   * - P3
+     - The planned second pass read each command memory word through both
+       ports in one cycle, which the macro's datasheet does not cover.
+     - medium
+     - Port A only writes in the second pass, and every read goes through
+       port B.
+     - ``gatesim --b-fault`` runs, and the bench's BIST runs.
+   * - P4
+     - As planned, a port B fault found in the second pass reported bit 8
+       at 0, the same as a port A cell fault.
+     - medium
+     - The command memory's collar marks the second pass as port B, so bit
+       8 is 1 (interface 8.3).
+     - ``gatesim --b-fault`` checks the whole 10-bit result.
+   * - P5
+     - The BIST length doubles, so the documented cycle counts and the
+       program that waits 1,000 ``tck`` cycles instead of polling are stale.
+     - medium
+     - Figures corrected, and the wait is 2,000 ``tck`` cycles
+       (interface 8.4).
+     - ``gatesim`` BIST run measures start to done.
+   * - P6
+     - A multiplexer from B_DOUT into the port A capture would add a
+       ``pix_clk`` to ``clk`` crossing in ``func``.
+     - low
+     - Dropped. Port B words are captured in the existing port B register.
+     - Sign-off crossings.
+   * - P7
+     - When ``test_mode`` falls, the gates open and the scan data in the
+       BIST and functional registers reaches the macro pins.
+     - medium
+     - The protocol clears every register with ``rst_n`` before
+       ``test_mode`` falls (interface 10.5, step 6).
+     - ``test_hold/run.sh`` and ``gatesim --only hold`` leave test mode
+       that way and check every word afterwards.
+   * - P8
+     - Entering test mode during a BIST run breaks the quiet cycles around
+       BIST_EN.
+     - low
+     - The protocol forbids it (interface 10.5, step 1; integration 6).
+     - None, a rule of use.
+   * - P9
+     - A 40% input delay on ``scan_en`` is not the protocol's timing, and
+       its hold against ``scan_clk`` at 9,300 pins may fail without repair.
+     - medium
+     - See T4.
+     - Sign-off timing in ``shift`` and ``capture``.
+   * - P10
+     - The plan did not say how the new registers are reset and scanned,
+       or where the new cells go.
+     - medium
+     - Both registers have an asynchronous clear, are mux-D scan cells and
+       are stitched into the chains, and the chain file is rewritten. The
+       cells are placed by the legalizer next to the pins they drive, and
+       no cell of release 1.0 moves.
+     - Sign-off frozen, equivalence and placement; ``gatesim`` scan shift
+       with the rewritten chain file.
+   * - P11
+     - The gates add a stage on the macro enable paths, and no slack was
+       given for them.
+     - low
+     - None needed if timing closes.
+     - Sign-off timing before and after (``runs/release_1_1.rst``).
+   * - P12
+     - A port A write and a port B read of one word in consecutive cycles
+       is not covered by the datasheet.
+     - low
+     - None. The cycles are 8.33 ns apart.
+     - Not checkable with the kit's data.
+   * - P13
+     - The restart and the clear of the pass register need direct tests.
+     - low
+     - The restart is qualified by BIST_EN and the pass register, and the
+       register is cleared by the start and by ``rst_n``.
+     - The bench's ``test=bist`` runs three BIST runs back to back, two of
+       them diagnostic. A reset in the second pass and a start during it
+       are not tested.
+   * - P14
+     - The second pass covers 512 addresses for one 256-word macro.
+     - low
+     - Kept, at 10,497 operations against 50,000 allowed.
+     - None.
+   * - P15
+     - Untested: the functional port B pins, logic that feeds only macro
+       pins, and the ``test_mode`` changes themselves.
+     - low
+     - Listed as open in the integration notes.
+     - None.

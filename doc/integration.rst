@@ -26,10 +26,17 @@ as a macro in the chip's floorplan. The block's outline is given below.
    Blocked layers     every layer from Metal1 to TopMetal2
    ================== =============================================
 
-The abstract blocks every layer over the whole block up to 1,784.79 um from
-its south edge, TopMetal1 and TopMetal2 included, because the block's own grid
-uses both. The chip must route no wire over the block and reaches it only at
-its pins.
+The abstract blocks every layer over the whole block, TopMetal1 and
+TopMetal2 included, because the block's own grid uses both. On TopMetal2 the
+top 10 um of the block are left open around the supply pins (section 2). The
+chip must route no wire over the block and reaches it only at its pins.
+
+The block is delivered without density fill. Its rows hold only the filler
+cells ``sg13g2_fill_1`` and ``sg13g2_fill_2``, and no metal or active fill was
+drawn, so the chip's fill step must fill the block's area from the block's
+GDS, keeping the kit's fill spacing to the block's own shapes. The kit's
+density rules were not run on the block and must be checked on the chip's
+GDS.
 
 2 Pins
 ======
@@ -53,19 +60,32 @@ time for wire across the block.
                       ``scan_out``)
    ======= ========== ===================================================================
 
-The supply pins are twelve TopMetal2 rectangles of 30 x 10 um near the north
-edge, listed below by their centres in block coordinates. They are the points
-at which the block's static drop was computed, so the chip's TopMetal2 grid
-must land on every one of them.
+The supply pins are twelve TopMetal2 rectangles of 30 x 10 um on the north
+edge, from y = 1,786.76 um to the edge at 1,796.76 um, listed below by their
+centres in block coordinates. Each pin is the top of a 30 um wide TopMetal2
+stub that runs down to the block's north-most strap of its rail. The VSS strap
+is opened with 5 um of clearance where a VDD stub crosses it. The pins are the
+points at which the block's static drop was computed, so the chip's
+north-edge straps must land a TopMetal2 line on every one of them from
+outside the block.
 
 .. table:: Supply pins
 
-   ====== ============ ========================================================
+   ====== ============ ==========================================================
    Net    y (um)       x of the six centres (um)
-   ====== ============ ========================================================
-   VDD    1,704.16     246.68, 719.88, 1,193.08, 1,666.28, 2,139.48, 2,612.68
-   VSS    1,754.16     246.68, 719.88, 1,193.08, 1,666.28, 2,139.48, 2,612.68
-   ====== ============ ========================================================
+   ====== ============ ==========================================================
+   VDD    1,791.76     322.08, 772.08, 1,272.08, 1,722.08, 2,222.08, 2,672.08
+   VSS    1,791.76     246.68, 719.88, 1,193.08, 1,666.28, 2,139.48, 2,612.68
+   ====== ============ ==========================================================
+
+A chip line that lands on a pin must be no wider than the pin's 30 um, the
+widest TopMetal2 line allowed without slits, and must keep 5 um from TopMetal2
+of the other rail wherever the two run side by side for more than 50 um (the
+kit's TM2.bR). A VDD line that crosses the chip's VSS strap needs an opening
+in that strap or a change of layer outside the block, because the abstract
+blocks every other layer over the block. Release 1.0 had its supply pins on
+the straps at y = 1,704.16 um (VDD) and 1,754.16 um (VSS), inside the
+blockage, where the chip could not reach them.
 
 3 Clocks and resets
 ===================
@@ -163,8 +183,9 @@ Scan and BIST are reached from chip pins or a chip test controller as follows.
   JTAG chain, or driven from its own pins. ``tdo_en`` is the enable of the
   chip's ``tdo`` driver.
 * BIST of all fifteen macros is started and read through the TAP alone. It
-  needs ``clk`` running and ``rst_n`` released, and it takes 5,406 ``clk``
-  cycles from start to done (interface datasheet, section 8).
+  needs ``clk`` running and ``rst_n`` released, and it takes 10,542 ``clk``
+  cycles from the start to done at the TAP (interface datasheet, section 8). A run must end, or be aborted by ``rst_n``, before
+  ``test_mode`` rises.
 * Scan needs the eight ``scan_in`` and ``scan_out`` pins, ``scan_en``,
   ``test_mode`` and ``scan_clk`` at the chip's test pins or test controller.
   The protocol is in the interface datasheet, section 10.
@@ -222,11 +243,10 @@ The following were not checked, and the chip team should know them.
   block's inputs, or check the antenna rule on its own GDS.
 * Electromigration on the grid and on signal wires was not checked. The
   static drop was checked with the supply points of section 2 only.
-* The macros are not held off in test mode. Their enables, addresses and
-  BIST_EN come from scan registers, so they are read and written at random
-  during shift and capture (interface datasheet, section 10.4). The pattern
-  generator must take the macro outputs as unknown, and the shift power of
-  that activity was not analysed.
+* The macros are held off in test mode, so their outputs keep the word of
+  the last read before ``test_mode`` rose. The gates that hold them and the
+  port B pass logic of the BIST feed only macro pins, which no scan register
+  observes. The pattern generator must take the macro outputs as unknown.
 * No scan test patterns were generated, and no stuck-at fault coverage was
   measured. The chains were shifted in a gate-level simulation of the final
   netlist, and BIST was run there over all fifteen macros, including a run

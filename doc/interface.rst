@@ -438,35 +438,42 @@ event in the same cycle leaves the bit set.
 
 The BIST engine runs on ``clk`` and tests all fifteen macros in parallel
 through their BIST ports, at one operation per cycle. It applies March C-
-over the addresses 0 to 511:
+over the addresses 0 to 511 twice:
 
 ``up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)``
 
 A 0 or 1 stands for a word of all zeros or all ones, written with every bit
 enabled. A macro of 256 words takes only the operations at addresses 0 to 255
 and is idle for the others, so it sees the same sequence over its own depth.
-The command memory is then read once more through port B with ``up(r0)`` over
-its 256 words. Every BIST port, port B's included, is clocked by ``clk``. The
-elements and their length are listed below.
+In the first pass every read goes through port A. The second pass is the port
+B pass of the command memory, in which its reads go through port B and port A
+only writes, so that port B's decoder and outputs see both backgrounds in
+both address orders. The other macros take the second pass through port A as
+before. The command memory is then read once more through port B with
+``up(r0)`` over its 256 words. Every BIST port, port B's included, is clocked
+by ``clk``. The elements and their length are listed below.
 
 .. table:: BIST elements
 
-   ======= ============================== ============= ==============
-   Element Operations                     Macros        ``clk`` cycles
-   ======= ============================== ============= ==============
-   1       up(w0), 0 to 511               all fifteen   512
-   2       up(r0, w1), 0 to 511           all fifteen   1,024
-   3       up(r1, w0), 0 to 511           all fifteen   1,024
-   4       down(r0, w1), 511 to 0         all fifteen   1,024
-   5       down(r1, w0), 511 to 0         all fifteen   1,024
-   6       up(r0), 0 to 511               all fifteen   512
-   7       up(r0) on port B, 0 to 255     ``u_cmd``     256
-   total                                                5,376
-   ======= ============================== ============= ==============
+   ======= ======================================= ============= ==============
+   Element Operations                              Macros        ``clk`` cycles
+   ======= ======================================= ============= ==============
+   1 to 6  first pass, elements as above, port A   all fifteen   5,120
+   .       r0 of address 0 on port B (restart)     ``u_cmd``     1
+   1 to 6  second pass, ``u_cmd`` read on port B   all fifteen   5,120
+   7       up(r0) on port B, 0 to 255              ``u_cmd``     256
+   total                                                         10,497
+   ======= ======================================= ============= ==============
+
+Within each pass the elements are the six of March C- in the order given
+above, of 512, 1,024, 1,024, 1,024, 1,024 and 512 cycles. The first cycle
+of element 7 in the first pass starts the second pass, and its port B read of
+address 0 is compared too.
 
 Each macro's collar compares every read with the expected word, and keeps a
 fail flag and the address of the first read that failed in the order of the
-test. A stuck cell is thus reported at its own address. A run leaves every
+test. A stuck cell is thus reported at its own address, and a fault of port B
+of the command memory at the first port B read that it corrupts. A run leaves every
 word of a sound macro at 0, and the host must reload the matrix, the
 references and the map afterwards.
 
@@ -503,7 +510,7 @@ releases the functional logic, which starts as after ``rst_n`` except that the
 registers keep their values. Its first memory enable reaches the pins two
 cycles after the fall of BIST_EN. No memory enable is high in the cycle before or
 the cycle after a change of BIST_EN at the macro pins. With no stream
-outstanding, done rises 5,384 ``clk`` cycles after the start is accepted.
+outstanding, done rises 10,505 ``clk`` cycles after the start is accepted.
 While the run is active, STATUS.bist_active reads 1 over AHB-Lite and
 ``cen_ready`` is low.
 
@@ -541,7 +548,8 @@ carry information are given below.
    13     ``u_ref``      256 x 32     139       138:130       bits 7:0, bit 8 reads 0
    14     ``u_cmd``      256 x 16,    149       148:140       bits 7:0, bit 8 is 1 when
                          two ports                            the first failure was a
-                                                              port B read (element 7)
+                                                              port B read (second pass
+                                                              or element 7)
    ====== ============== ============ ========= ============= ==========================
 
 In general, macro ``n`` has its fail flag at bit ``10n + 9`` and its address
@@ -578,10 +586,12 @@ expected values are those of a sound block.
    ==== ============================================= ======================= ==========================
 
 Done must be seen within 50,000 ``clk`` cycles (417 us at 120 MHz) of the
-Update-DR of step 3. A gate-level run of the layout of release 1.0 at the nominal
-clocks saw done at the TAP 5,406 ``clk`` cycles after it (45 us). At the
-nominal clocks a program can also stay in Run-Test/Idle for 1,000 ``tck``
-cycles (50 us) instead of polling, and then read BIST_STATUS twice.
+Update-DR of step 3. A gate-level run of the layout of release 1.1 at the nominal
+clocks saw done at the TAP 10,542 ``clk`` cycles after it (88 us). At the
+nominal clocks a program can also stay in Run-Test/Idle for 2,000 ``tck``
+cycles (100 us) instead of polling, and then read BIST_STATUS twice. Release
+1.0 took 5,406 cycles, and a program written for it that waits 1,000 ``tck``
+cycles reads busy on release 1.1.
 
 At the nominal clocks the first capture of step 5 already shows busy at 1 and
 done at 0, which confirms that the start was taken. done, busy and pass cross
@@ -858,23 +868,31 @@ and the port B capture register of the command memory.
 -------------------------------
 
 The macros are not in the chains, but in test mode both of their ports and
-their BIST clocks run on ``scan_clk``. Their enables, their addresses and
-BIST_EN come from scan registers and are not forced off in test mode, so the
-macros are read and written at random in shift and capture, and BIST_EN can
-change while an enable is high. Their contents are lost, and the pattern
-generator must take every macro output, and so the capture registers at the
-macro outputs after a capture pulse, as unknown. The host reloads the
-memories after scan test.
+their BIST clocks run on ``scan_clk``. Their enables, addresses and BIST_EN
+come from scan registers, so a gate beside each macro holds every enable
+(A_MEN, A_BIST_MEN, and on the command memory B_MEN, B_BIST_MEN and
+B_BIST_REN) at 0 and BIST_EN at 0 while ``test_mode`` is 1. Shift and capture
+therefore neither read nor write a macro, the contents are kept, and each
+macro output holds the word of its last read before ``test_mode`` rose. The
+pattern generator must still take every macro output, and so the capture
+registers at the macro outputs after a capture pulse, as unknown. Release 1.0
+had no such gates, so its macros were read and written at random in test
+mode.
+
+The gates open as soon as ``test_mode`` falls, so the scan data left in the
+BIST and functional registers would then reach the macro pins. Step 6 of the
+protocol therefore clears every register with ``rst_n`` before
+``test_mode`` falls.
 
 10.5 Protocol
 -------------
 
 A scan test proceeds as below.
 
-1. With ``clk``, ``pix_clk``, ``tck`` and ``scan_clk`` all low, set
-   ``test_mode`` to 1, and hold it there for the whole test. The clock
-   multiplexers are plain multiplexers, so a change of ``test_mode`` while a
-   clock is high can cut a pulse short.
+1. With no BIST run active and ``clk``, ``pix_clk``, ``tck`` and
+   ``scan_clk`` all low, set ``test_mode`` to 1, and hold it there for the
+   whole test. The clock multiplexers are plain multiplexers, so a change of
+   ``test_mode`` while a clock is high can cut a pulse short.
 2. Hold ``rst_n``, ``pix_rst_n`` and ``trst_n`` at 1 through shift and
    capture.
 3. With ``scan_clk`` low, set ``scan_en`` to 1. Shift with ``scan_clk`` at
@@ -888,10 +906,11 @@ A scan test proceeds as below.
    ``scan_clk``, and set ``scan_en`` back to 1 with ``scan_clk`` low.
 5. Shift the response out while the next pattern is shifted in, and repeat
    from step 4.
-6. To leave scan test, stop ``scan_clk`` low, set ``scan_en`` and then
-   ``test_mode`` to 0 with every clock low, and apply ``rst_n``,
-   ``pix_rst_n`` and ``trst_n`` as in section 3.2, because every register
-   holds scan data.
+6. To leave scan test, stop ``scan_clk`` low, set ``scan_en`` to 0 and
+   ``rst_n`` to 0, which clears every register while ``test_mode`` is 1. Then
+   set ``test_mode`` to 0 with every clock low, and apply ``rst_n``,
+   ``pix_rst_n`` and ``trst_n`` as in section 3.2 before the functional
+   clocks start.
 
 ``test_mode`` and ``scan_en`` are held constant by case analysis in the
 timing sign-off of the shift and capture modes, so their changes are not

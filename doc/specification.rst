@@ -389,10 +389,14 @@ synchronizer. The macros stay outside the chains.
 ---------------
 
 The engine runs March C- (10N) on all fifteen macros in parallel, with the
-address running to 512. The longest macro needs 5,120 operations, and the
-port B pass of the command memory adds 256, so a run takes about 5,400
-cycles, against 50,000 allowed. The sequence around the change of BIST_EN is
-given in ``interface.rst`` section 8.2.
+address running to 512, and then runs it a second time, in which the command
+memory is read through port B and written through port A. The longest macro
+needs 5,120 operations a pass, and one restart cycle and a last port B read
+of the command memory (256) follow, so a run takes about 10,500 cycles,
+against 50,000 allowed. The sequence around the change of BIST_EN is given in
+``interface.rst`` section 8.2. While ``test_mode`` is 1, a gate beside each
+macro holds every memory enable low and BIST_EN at 0, so that shift and
+capture never reach a macro (``interface.rst`` section 10).
 
 8 Floorplan
 ===========

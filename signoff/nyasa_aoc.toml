@@ -1,7 +1,7 @@
 # ===========================================================================
 # nyasa_aoc.toml : sign-off configuration of the nyasa_aoc level
 # ===========================================================================
-include = "signoff/nyasa_aoc.limits.toml"
+include = ["signoff/nyasa_aoc.limits.toml", "signoff/nyasa_aoc.design.toml"]
 design  = "design.json"
 patience = 4
 
@@ -19,36 +19,6 @@ synth = "build/flow/results/ihp-sg13g2/nyasa_aoc/$variant/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/nyasa_aoc/$variant/$stage.odb"
 gds   = "build/flow/results/ihp-sg13g2/nyasa_aoc/$variant/6_final.gds"
 
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/bist.sdc"]
-
-# Macros
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
 # Power workload: all-bank BIST, expected to be the heavier load
 [power]
 workload = "test=$workload"
@@ -60,80 +30,7 @@ sources.VSS = [["TopMetal2", 246.68, 1754.16], ["TopMetal2", 719.88, 1754.16], [
 
 # Crossings
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_start_cdc.req_q", "u_start_cdc.ack_q", "u_start_cdc.ready_q",
-          "u_grant_cdc.req_q", "u_grant_cdc.ack_q", "u_grant_cdc.ready_q",
-          "u_done_cdc.req_q", "u_done_cdc.ack_q", "u_done_cdc.ready_q",
-          "u_lsync_cdc.req_q", "u_lsync_cdc.ack_q", "u_lsync_cdc.ready_q"]
-reason = "four-phase handshake levels, each into a two-stage sync_bit of the other domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_mbist.bist_active", "u_mbist.done", "u_mbist.pass", "u_streamer.busy"]
-reason = "BIST status levels read by the TAP and the streamer's busy level read by the core, each through a sync_bit; the busy level and the functional hold of the BIST engine set and clear in the same cycles, so synthesis keeps one register for both, named bist_active"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_start_cdc.hold_q", "u_grant_cdc.hold_q"]
-to     = ["u_start_cdc.dst_data", "u_grant_cdc.dst_data"]
-reason = "handshake payload, held from request to acknowledge and loaded on the synchronized request"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func", "bist"]
-from   = ["rst_n"]
-to     = ["u_rst_sync.meta_q", "u_rst_sync.sync_q"]
-reason = "core reset, asserted asynchronously and released through its reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func", "bist"]
-from   = ["pix_rst_n"]
-to     = ["u_pix_rst_sync.meta_q", "u_pix_rst_sync.sync_q",
-          "u_pix_peer_reset.capture_meta_q", "u_pix_peer_reset.capture_q"]
-reason = "pixel reset, released through its own synchronizer and captured by the core through the peer-reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func", "bist"]
-from   = ["trst_n"]
-to     = ["u_trst_sync.meta_q", "u_trst_sync.sync_q"]
-reason = "TAP reset, released through its reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func", "bist"]
-from   = ["u_rst_sync.sync_q", "u_pix_rst_sync.sync_q", "u_trst_sync.sync_q"]
-reason = "each sender's reset also clears the request synchronizer on the far side, so that a request cut off by the reset cannot arrive after it"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_bank_*.u_mem.u_collar.fail", "u_bank_*.u_mem.u_collar.fail_addr",
-          "u_map.u_collar.fail", "u_map.u_collar.fail_addr",
-          "u_ref.u_collar.fail", "u_ref.u_collar.fail_addr",
-          "u_cmd.u_collar.fail", "u_cmd.u_collar.fail_addr"]
-to     = ["u_tap.dr_q"]
-reason = "BIST results hold still once done is set, and the TAP reads BIST_RESULT only after BIST_STATUS shows done through u_done_sync (doc/interface.rst)"
-
-[[crossing]]
 scheme = "other"
 from   = ["u_cmd.u_sram.B_DOUT"]
 to     = ["u_cmd.b_dout_q"]
 reason = "port B of the command memory is launched by B_BIST_CLK, which is clk, while BIST_EN is high, and b_dout_q is clocked only after a BIST read of port B"
-
-# Scan
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "mux-D scan flops and lockup latches are inserted and stitched by the flow after global placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["htrans"]
-reason = "AHB-Lite transfers are told apart by HTRANS[1] alone: IDLE and BUSY are both ignored, NONSEQ and SEQ both accepted"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches at the clock-domain changes of the scan chains"

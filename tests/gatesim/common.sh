@@ -1,8 +1,8 @@
 # ==============================================================================
 # common.sh  Shared steps of the gate-level run scripts
 # ==============================================================================
-# Sourced after option parsing, with odb, chains, work, faults and
-# result_label set.
+# Sourced after option parsing, with odb, chains, work, faults, b_fault
+# and result_label set.
 
 failed=0
 
@@ -28,6 +28,12 @@ for fault in "${faults[@]}"; do
     IFS=: read -r fault_macro fault_addr fault_bit fault_value <<<"$fault"
     fault_args+=("+fault${#fault_args[@]}=$fault_macro:$(printf %x $((fault_addr))):$fault_bit:$fault_value")
 done
+
+# Port-B fault of the command memory, as the bench's plusarg
+b_fault_args=()
+if [ -n "${b_fault:-}" ]; then
+    b_fault_args+=("+b_fault=$b_fault")
+fi
 
 # Writes $netlist from $odb, with the chain edits of $1 (break) and $2 (open)
 write_netlist() {

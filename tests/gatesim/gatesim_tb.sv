@@ -1,5 +1,5 @@
 // =============================================================================
-// gatesim_tb.sv : BIST, IDCODE and scan shift on the layout netlist
+// gatesim_tb.sv : BIST, IDCODE, scan shift and macro hold on the netlist
 // =============================================================================
 
 `timescale 1ps/1ps
@@ -257,6 +257,137 @@ module gatesim_tb;
   endtask
 
   // ===========================================================================
+  // Port-B fault of the command memory
+  // ===========================================================================
+
+  // +b_fault=dout:B:V sticks bit B of port B's output at V, and
+  // +b_fault=addr:B:V sticks bit B of port B's internal address, so that two
+  // addresses read one word. Both are forced inside the kit's two-port model
+  // of u_cmd, after the reset, and act on every port-B read.
+  localparam int CMD_MACRO = 14;
+  localparam int CMD_WORDS = 256;
+
+  bit    b_fault_set = 1'b0;
+  bit    b_fault_addr;
+  int    b_fault_bit;
+  logic  b_fault_level;
+  string b_fault_text;
+  event  b_fault_apply;
+
+  // Icarus forces a bit select only to a constant
+  for (genvar position = 0; position < 16; position++) begin : g_b_dout_fault
+    always @(b_fault_apply)
+      if (!b_fault_addr && b_fault_bit == position) begin
+        if (b_fault_level)
+          force dut.\u_cmd.u_sram .i_SRAM_2P_behavioral_bm_bist.B_DOUT[position] = 1'b1;
+        else
+          force dut.\u_cmd.u_sram .i_SRAM_2P_behavioral_bm_bist.B_DOUT[position] = 1'b0;
+      end
+  end
+
+  for (genvar position = 0; position < 8; position++) begin : g_b_addr_fault
+    always @(b_fault_apply)
+      if (b_fault_addr && b_fault_bit == position) begin
+        if (b_fault_level)
+          force dut.\u_cmd.u_sram .i_SRAM_2P_behavioral_bm_bist.B_ADDR_MUX[position] = 1'b1;
+        else
+          force dut.\u_cmd.u_sram .i_SRAM_2P_behavioral_bm_bist.B_ADDR_MUX[position] = 1'b0;
+      end
+  end
+
+  task automatic read_b_fault();
+    string kind;
+    int    position;
+    int    value;
+    int    colon;
+
+    if (!$value$plusargs("b_fault=%s", b_fault_text))
+      return;
+    colon = -1;
+    for (int index = 0; index < b_fault_text.len(); index++)
+      if (b_fault_text[index] == ":" && colon < 0)
+        colon = index;
+    if (colon > 0) begin
+      kind = b_fault_text.substr(0, colon - 1);
+      if ($sscanf(b_fault_text.substr(colon + 1, b_fault_text.len() - 1), "%d:%d", position, value) != 2)
+        colon = -1;
+    end
+    if (colon <= 0 || !(kind == "dout" || kind == "addr") || value < 0 || value > 1 || position < 0
+        || position >= (kind == "dout" ? 16 : 8) || fault_slot(CMD_MACRO) >= 0) begin
+      check(1'b0, $sformatf("port-B fault %s reads as dout:bit:value or addr:bit:value, without a stuck cell in u_cmd",
+                            b_fault_text));
+      return;
+    end
+    b_fault_set   = 1'b1;
+    b_fault_addr  = (kind == "addr");
+    b_fault_bit   = position;
+    b_fault_level = value[0];
+    $display("INFO port-B %0s bit %0d of u_cmd stuck at %0d", b_fault_addr ? "address" : "output",
+             position, value);
+  endtask
+
+  // Contents of u_cmd along the March order, and the word that a port-B
+  // read of an address returns from them under the fault
+  logic [15:0] march_words [CMD_WORDS];
+
+  function automatic logic [15:0] port_b_word(input int addr);
+    logic [7:0]  location;
+    logic [15:0] word;
+    location = addr;
+    if (b_fault_addr)
+      location[b_fault_bit] = b_fault_level;
+    word = march_words[location];
+    if (!b_fault_addr)
+      word[b_fault_bit] = b_fault_level;
+    return word;
+  endfunction
+
+  // Result of u_cmd that the March order of the engine gives for the fault,
+  // fail flag and first failing address, or 0 when every read passes. The
+  // first pass runs elements 1 to 6 through port A, which the fault does not
+  // reach, and ends with the one port-B read of address 0 that starts
+  // element 7. The second pass repeats elements 1 to 6 with every read of
+  // u_cmd on port B, and element 7 then reads every word on port B. A
+  // failing port-B read is reported with address bit 8 at 1.
+  function automatic logic [9:0] port_b_expected();
+    logic [9:0] result;
+    int         addr;
+    bit         descending;
+    bit         has_read;
+    bit         read_value;
+    bit         write_value;
+
+    result = '0;
+    for (addr = 0; addr < CMD_WORDS; addr++)
+      march_words[addr] = '0;
+
+    // First pass, then the first read of element 7
+    if (port_b_word(0) != 16'h0000)
+      result = {1'b1, 9'h100};
+
+    // Second pass: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0)
+    for (int element = 1; element <= 6; element++) begin
+      descending  = (element == 4) || (element == 5);
+      has_read    = (element != 1);
+      read_value  = (element == 3) || (element == 5);
+      write_value = (element == 2) || (element == 4);
+      for (int step = 0; step < CMD_WORDS; step++) begin
+        addr = descending ? CMD_WORDS - 1 - step : step;
+        if (has_read && !result[9] && port_b_word(addr) != {16{read_value}})
+          result = {2'b11, addr[7:0]};
+        if (element != 6)
+          march_words[addr] = {16{write_value}};
+      end
+    end
+
+    // Element 7
+    for (addr = 0; addr < CMD_WORDS; addr++)
+      if (!result[9] && port_b_word(addr) != 16'h0000)
+        result = {2'b11, addr[7:0]};
+    return result;
+  endfunction
+
+  // ===========================================================================
   // TAP access
   // ===========================================================================
 
@@ -353,6 +484,8 @@ module gatesim_tb;
     logic [159:0] captured;
     logic [159:0] status;
     logic [9:0]   result;
+    logic [9:0]   expected;
+    logic         forced;
     int unsigned  start_cycle;
     int unsigned  capture_cycle;
     int unsigned  done_cycle;
@@ -411,6 +544,18 @@ module gatesim_tb;
       if ($isunknown(result)) begin
         check(1'b0, $sformatf("BIST macro %2d %s: result %b is unknown", number, macro_name(number), result));
         any_fail = 1'b1;
+      end else if (number == CMD_MACRO && b_fault_set) begin
+        if (b_fault_addr)
+          forced = dut.\u_cmd.u_sram .i_SRAM_2P_behavioral_bm_bist.B_ADDR_MUX[b_fault_bit];
+        else
+          forced = dut.\u_cmd.u_sram .i_SRAM_2P_behavioral_bm_bist.B_DOUT[b_fault_bit];
+        check(forced === b_fault_level, $sformatf("port-B fault %s in place in the model of u_cmd", b_fault_text));
+        expected = port_b_expected();
+        verdict  = result[9] ? "fails" : "passes";
+        check(result === expected,
+              $sformatf("BIST macro %2d %s: %s, result 0x%03h, the March order gives 0x%03h for the port-B fault",
+                        number, macro_name(number), verdict, result, expected));
+        any_fail |= result[9];
       end else if (slot >= 0) begin
         verdict = result[9] ? "fails" : "passes";
         check(result[9] && result[8:0] == fault_addr[slot][8:0],
@@ -608,12 +753,261 @@ module gatesim_tb;
   endtask
 
   // ===========================================================================
+  // Macro contents through a scan test
+  // ===========================================================================
+
+  function automatic int macro_words(input int number);
+    return number < 12 ? 512 : 256;
+  endfunction
+
+  function automatic logic [63:0] pattern(input int number, input int addr);
+    logic [31:0] upper;
+    logic [31:0] lower;
+    logic [63:0] word;
+    upper = (32'h9E37_79B9 * (number + 1)) ^ (32'h85EB_CA6B * (addr + 1));
+    lower = {upper[15:0], upper[31:16]} ^ 32'hC2B2_AE35 ^ addr;
+    word  = {upper, lower};
+    if (number == 13)
+      word = word & 64'h0000_0000_FFFF_FFFF;
+    else if (number >= 12)
+      word = word & 64'h0000_0000_0000_FFFF;
+    return word;
+  endfunction
+
+  task automatic write_word(input int number, input int addr, input logic [63:0] word);
+    case (number)
+      0:  dut.\u_bank_0.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]  = word;
+      1:  dut.\u_bank_1.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]  = word;
+      2:  dut.\u_bank_2.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]  = word;
+      3:  dut.\u_bank_3.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]  = word;
+      4:  dut.\u_bank_4.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]  = word;
+      5:  dut.\u_bank_5.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]  = word;
+      6:  dut.\u_bank_6.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]  = word;
+      7:  dut.\u_bank_7.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]  = word;
+      8:  dut.\u_bank_8.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]  = word;
+      9:  dut.\u_bank_9.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]  = word;
+      10: dut.\u_bank_10.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr] = word;
+      11: dut.\u_bank_11.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr] = word;
+      12: dut.\u_map.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]          = word[15:0];
+      13: dut.\u_ref.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]          = word[31:0];
+      14: dut.\u_cmd.u_sram .i_SRAM_2P_behavioral_bm_bist.mem_arr[addr]         = word[15:0];
+      default: ;
+    endcase
+  endtask
+
+  function automatic logic [63:0] read_word(input int number, input int addr);
+    case (number)
+      0:  return dut.\u_bank_0.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr];
+      1:  return dut.\u_bank_1.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr];
+      2:  return dut.\u_bank_2.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr];
+      3:  return dut.\u_bank_3.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr];
+      4:  return dut.\u_bank_4.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr];
+      5:  return dut.\u_bank_5.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr];
+      6:  return dut.\u_bank_6.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr];
+      7:  return dut.\u_bank_7.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr];
+      8:  return dut.\u_bank_8.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr];
+      9:  return dut.\u_bank_9.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr];
+      10: return dut.\u_bank_10.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr];
+      11: return dut.\u_bank_11.u_mem.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr];
+      12: return {48'd0, dut.\u_map.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]};
+      13: return {32'd0, dut.\u_ref.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[addr]};
+      14: return {48'd0, dut.\u_cmd.u_sram .i_SRAM_2P_behavioral_bm_bist.mem_arr[addr]};
+      default: return 'x;
+    endcase
+  endfunction
+
+  // BIST_EN and the enables at the macro pins. Entry 15 is port B of u_cmd.
+  localparam int BIST_PINS = 16;
+
+  wire [BIST_PINS-1:0] pin_bist_en;
+  wire [BIST_PINS-1:0] pin_enable;
+
+  assign pin_bist_en[0]  = dut.\u_bank_0.u_mem.u_sram .A_BIST_EN;
+  assign pin_bist_en[1]  = dut.\u_bank_1.u_mem.u_sram .A_BIST_EN;
+  assign pin_bist_en[2]  = dut.\u_bank_2.u_mem.u_sram .A_BIST_EN;
+  assign pin_bist_en[3]  = dut.\u_bank_3.u_mem.u_sram .A_BIST_EN;
+  assign pin_bist_en[4]  = dut.\u_bank_4.u_mem.u_sram .A_BIST_EN;
+  assign pin_bist_en[5]  = dut.\u_bank_5.u_mem.u_sram .A_BIST_EN;
+  assign pin_bist_en[6]  = dut.\u_bank_6.u_mem.u_sram .A_BIST_EN;
+  assign pin_bist_en[7]  = dut.\u_bank_7.u_mem.u_sram .A_BIST_EN;
+  assign pin_bist_en[8]  = dut.\u_bank_8.u_mem.u_sram .A_BIST_EN;
+  assign pin_bist_en[9]  = dut.\u_bank_9.u_mem.u_sram .A_BIST_EN;
+  assign pin_bist_en[10] = dut.\u_bank_10.u_mem.u_sram .A_BIST_EN;
+  assign pin_bist_en[11] = dut.\u_bank_11.u_mem.u_sram .A_BIST_EN;
+  assign pin_bist_en[12] = dut.\u_map.u_sram .A_BIST_EN;
+  assign pin_bist_en[13] = dut.\u_ref.u_sram .A_BIST_EN;
+  assign pin_bist_en[14] = dut.\u_cmd.u_sram .A_BIST_EN;
+  assign pin_bist_en[15] = dut.\u_cmd.u_sram .B_BIST_EN;
+
+  assign pin_enable[0]  = dut.\u_bank_0.u_mem.u_sram .A_MEN  | dut.\u_bank_0.u_mem.u_sram .A_BIST_MEN;
+  assign pin_enable[1]  = dut.\u_bank_1.u_mem.u_sram .A_MEN  | dut.\u_bank_1.u_mem.u_sram .A_BIST_MEN;
+  assign pin_enable[2]  = dut.\u_bank_2.u_mem.u_sram .A_MEN  | dut.\u_bank_2.u_mem.u_sram .A_BIST_MEN;
+  assign pin_enable[3]  = dut.\u_bank_3.u_mem.u_sram .A_MEN  | dut.\u_bank_3.u_mem.u_sram .A_BIST_MEN;
+  assign pin_enable[4]  = dut.\u_bank_4.u_mem.u_sram .A_MEN  | dut.\u_bank_4.u_mem.u_sram .A_BIST_MEN;
+  assign pin_enable[5]  = dut.\u_bank_5.u_mem.u_sram .A_MEN  | dut.\u_bank_5.u_mem.u_sram .A_BIST_MEN;
+  assign pin_enable[6]  = dut.\u_bank_6.u_mem.u_sram .A_MEN  | dut.\u_bank_6.u_mem.u_sram .A_BIST_MEN;
+  assign pin_enable[7]  = dut.\u_bank_7.u_mem.u_sram .A_MEN  | dut.\u_bank_7.u_mem.u_sram .A_BIST_MEN;
+  assign pin_enable[8]  = dut.\u_bank_8.u_mem.u_sram .A_MEN  | dut.\u_bank_8.u_mem.u_sram .A_BIST_MEN;
+  assign pin_enable[9]  = dut.\u_bank_9.u_mem.u_sram .A_MEN  | dut.\u_bank_9.u_mem.u_sram .A_BIST_MEN;
+  assign pin_enable[10] = dut.\u_bank_10.u_mem.u_sram .A_MEN | dut.\u_bank_10.u_mem.u_sram .A_BIST_MEN;
+  assign pin_enable[11] = dut.\u_bank_11.u_mem.u_sram .A_MEN | dut.\u_bank_11.u_mem.u_sram .A_BIST_MEN;
+  assign pin_enable[12] = dut.\u_map.u_sram .A_MEN | dut.\u_map.u_sram .A_BIST_MEN;
+  assign pin_enable[13] = dut.\u_ref.u_sram .A_MEN | dut.\u_ref.u_sram .A_BIST_MEN;
+  assign pin_enable[14] = dut.\u_cmd.u_sram .A_MEN | dut.\u_cmd.u_sram .A_BIST_MEN | dut.\u_cmd.u_sram .B_MEN
+                        | dut.\u_cmd.u_sram .B_BIST_MEN | dut.\u_cmd.u_sram .B_BIST_REN;
+  assign pin_enable[15] = pin_enable[14];
+
+  // The pins are sampled at the falling edge of the macro clock, when the
+  // zero-delay netlist has settled, and compared with the previous sample.
+  // A BIST_EN that changed between two samples must have every enable of
+  // its macro low at both.
+  bit   monitoring   = 1'b0;
+  bit   in_test_mode = 1'b0;
+  int   test_edges   = 0;
+  int   bist_en_changes [BIST_PINS];
+  int   bad_changes     [BIST_PINS];
+  int   unknown_samples [BIST_PINS];
+  int   test_accesses   [BIST_PINS];
+  logic [BIST_PINS-1:0] bist_en_prev;
+  logic [BIST_PINS-1:0] enable_prev;
+
+  initial
+    for (int pin = 0; pin < BIST_PINS; pin++) begin
+      bist_en_changes[pin] = 0;
+      bad_changes[pin]     = 0;
+      unknown_samples[pin] = 0;
+      test_accesses[pin]   = 0;
+    end
+
+  always @(negedge dut.\u_cmd.u_sram .A_CLK) begin
+    if (monitoring) begin
+      if (in_test_mode)
+        test_edges = test_edges + 1;
+      for (int pin = 0; pin < BIST_PINS; pin++) begin
+        if ($isunknown(pin_bist_en[pin]) || $isunknown(pin_enable[pin]))
+          unknown_samples[pin] = unknown_samples[pin] + 1;
+        else if (pin_bist_en[pin] !== bist_en_prev[pin]) begin
+          bist_en_changes[pin] = bist_en_changes[pin] + 1;
+          if (pin_enable[pin] || enable_prev[pin])
+            bad_changes[pin] = bad_changes[pin] + 1;
+        end
+        if (in_test_mode && pin_enable[pin] === 1'b1)
+          test_accesses[pin] = test_accesses[pin] + 1;
+      end
+    end
+    bist_en_prev = pin_bist_en;
+    enable_prev  = pin_enable;
+  end
+
+  task automatic hold_test();
+    bit          ok;
+    int          longest;
+    int          captures;
+    int          wrong;
+    int          shown;
+    logic [63:0] seen;
+    string       name;
+
+    read_chain_file(ok);
+    check(ok, $sformatf("chain file %s gives all %0d chains", chain_file, CHAINS));
+    if (!ok)
+      return;
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (shift_cycles[chain] > longest)
+        longest = shift_cycles[chain];
+    if (!$value$plusargs("captures=%d", captures))
+      captures = 3;
+
+    for (int number = 0; number < MACROS; number++)
+      for (int addr = 0; addr < macro_words(number); addr++)
+        write_word(number, addr, pattern(number, addr));
+    $display("INFO pattern written into every word of the %0d macros through the model arrays", MACROS);
+    monitoring = 1'b1;
+    repeat (64)
+      @(posedge clk);
+
+    // Enter test mode with every clock low
+    functional_clocks = 1'b0;
+    #100000;
+    test_mode    = 1'b1;
+    in_test_mode = 1'b1;
+    #40000;
+    scan_en = 1'b1;
+    #40000;
+
+    // Random data through every chain, with capture pulses between loads
+    scan_clock = 1'b1;
+    for (int load = 0; load <= captures; load++) begin
+      for (int cycle = 0; cycle < longest; cycle++) begin
+        @(negedge scan_clk);
+        scan_in = $urandom;
+      end
+      if (load < captures) begin
+        @(negedge scan_clk);
+        scan_en = 1'b0;
+        @(negedge scan_clk);
+        scan_en = 1'b1;
+      end
+    end
+    @(negedge scan_clk);
+    scan_clock = 1'b0;
+    #40000;
+    $display("INFO %0d chain loads of %0d shift cycles with %0d capture pulses between them, %0d scan_clk cycles",
+             captures + 1, longest, captures, test_edges);
+
+    // Clear every register while test_mode is still 1, leave test mode with
+    // every clock low, then reset every domain
+    scan_en = 1'b0;
+    rst_n   = 1'b0;
+    #40000;
+    test_mode    = 1'b0;
+    in_test_mode = 1'b0;
+    #40000;
+    functional_reset();
+    repeat (64)
+      @(posedge clk);
+    monitoring = 1'b0;
+
+    for (int pin = 0; pin < BIST_PINS; pin++) begin
+      if (pin == 15)
+        name = "u_cmd port B";
+      else
+        name = macro_name(pin);
+      $display("INFO %-12s pins: enable high at %0d of %0d test-mode cycles, BIST_EN changed %0d times",
+               name, test_accesses[pin], test_edges, bist_en_changes[pin]);
+      check(bad_changes[pin] == 0 && unknown_samples[pin] == 0,
+            $sformatf("%-12s BIST_EN: %0d changes with an enable high, %0d samples with an unknown pin",
+                      name, bad_changes[pin], unknown_samples[pin]));
+    end
+
+    for (int number = 0; number < MACROS; number++) begin
+      wrong = 0;
+      shown = 0;
+      for (int addr = 0; addr < macro_words(number); addr++) begin
+        seen = read_word(number, addr);
+        if (seen !== pattern(number, addr)) begin
+          wrong = wrong + 1;
+          if (shown < 2) begin
+            $display("INFO %s word 0x%03h reads 0x%h, written 0x%h", macro_name(number), 9'(addr), seen,
+                     pattern(number, addr));
+            shown = shown + 1;
+          end
+        end
+      end
+      check(wrong == 0, $sformatf("macro %2d %s: %0d of %0d words changed by the scan test",
+                                  number, macro_name(number), wrong, macro_words(number)));
+    end
+  endtask
+
+  // ===========================================================================
   // Sequence
   // ===========================================================================
 
   initial begin
     bit run_bist;
     bit run_scan;
+    bit run_hold;
 
     four_state = $isunknown(unknown_probe);
     if (four_state)
@@ -622,20 +1016,28 @@ module gatesim_tb;
       $display("INFO two-state simulation");
     run_bist = $test$plusargs("bist");
     run_scan = $test$plusargs("scan");
+    run_hold = $test$plusargs("hold");
     read_faults();
+    read_b_fault();
     if (!$value$plusargs("chains=%s", chain_file))
       chain_file = "";
 
     if (run_bist) begin
       functional_reset();
+      if (b_fault_set)
+        -> b_fault_apply;
       idcode_test();
       bist_test();
+    end
+    if (run_hold) begin
+      functional_reset();
+      hold_test();
     end
     if (run_scan)
       scan_test();
 
-    if (!run_bist && !run_scan)
-      check(1'b0, "neither +bist nor +scan is given");
+    if (!run_bist && !run_scan && !run_hold)
+      check(1'b0, "none of +bist, +scan and +hold is given");
     $display("RESULT %s with %0d failing checks", failures ? "FAIL" : "PASS", failures);
     if (failures)
       $fatal(1, "gate-level simulation failed");

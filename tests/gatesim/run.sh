@@ -11,10 +11,16 @@ usage: tests/gatesim/run.sh [options]
   --odb FILE           database to simulate (default $odb)
   --chains FILE        chain file written by the flow (default scan_chains.txt beside the database)
   --work DIR           scratch folder (default $work)
-  --only scan|bist     run one of the two tests only
+  --only scan|bist|hold
+                       run one test only, or the hold test, which checks the
+                       macro contents through a scan test and is not run by default
   --simulator NAME     icarus or verilator only
   --fault M:A:B:V      stick bit B of word A of macro M at V in the BIST run, and
                        expect the engine to report it (up to four times)
+  --b-fault K:B:V      stick bit B of port B's output (K dout) or address (K addr)
+                       of u_cmd at V in the BIST run, and expect the engine to
+                       report u_cmd at the first failing read of its March order
+  --captures N         capture pulses of the hold test (default 3)
   --break-chain N      bypass one register of chain N in the netlist
   --open-chain N       leave one scan input of chain N unconnected
   --seed N             Verilator random start (default $seed)
@@ -30,6 +36,8 @@ work=build/tests/gatesim
 only=""
 simulator=""
 faults=()
+b_fault=""
+captures=3
 break_chain=""
 open_chain=""
 seed=1
@@ -43,6 +51,8 @@ while [ $# -gt 0 ]; do
         --only)        only=$2; shift 2 ;;
         --simulator)   simulator=$2; shift 2 ;;
         --fault)       faults+=("$2"); shift 2 ;;
+        --b-fault)     b_fault=$2; shift 2 ;;
+        --captures)    captures=$2; shift 2 ;;
         --break-chain) break_chain=$2; shift 2 ;;
         --open-chain)  open_chain=$2; shift 2 ;;
         --seed)        seed=$2; shift 2 ;;
@@ -52,8 +62,12 @@ while [ $# -gt 0 ]; do
     esac
 done
 chains=${chains:-$(dirname "$odb")/scan_chains.txt}
-case "$only:$simulator" in
-    :|scan:|bist:|:icarus|:verilator|scan:icarus|scan:verilator|bist:icarus|bist:verilator) ;;
+case "$only" in
+    ""|scan|bist|hold) ;;
+    *) usage; exit 2 ;;
+esac
+case "$simulator" in
+    ""|icarus|verilator) ;;
     *) usage; exit 2 ;;
 esac
 
@@ -121,11 +135,14 @@ if [ -z "$simulator" ] || [ "$simulator" = icarus ]; then
     if iverilog -g2012 -DFUNCTIONAL -s gatesim_tb -o "$work/gatesim.vvp" "${sources[@]}" \
            > "$work/icarus_build.log" 2>&1; then
         pass "Icarus build in $((SECONDS - start)) s"
-        if [ "$only" != bist ]; then
+        if [ -z "$only" ] || [ "$only" = scan ]; then
             run_bench scan_icarus vvp -n "$work/gatesim.vvp" +scan +chains="$chains"
         fi
-        if [ "$only" != scan ]; then
-            run_bench bist_icarus vvp -n "$work/gatesim.vvp" +bist "${fault_args[@]}"
+        if [ -z "$only" ] || [ "$only" = bist ]; then
+            run_bench bist_icarus vvp -n "$work/gatesim.vvp" +bist "${fault_args[@]}" "${b_fault_args[@]}"
+        fi
+        if [ "$only" = hold ]; then
+            run_bench hold_icarus vvp -n "$work/gatesim.vvp" +hold +chains="$chains" +captures="$captures"
         fi
     else
         tail -5 "$work/icarus_build.log"
@@ -140,6 +157,7 @@ if [ -z "$simulator" ] || [ "$simulator" = verilator ]; then
     case $only in
         scan) selected="+scan" ;;
         bist) selected="+bist" ;;
+        hold) selected="+hold" ;;
         *)    selected="+bist +scan" ;;
     esac
     start=$SECONDS
@@ -148,7 +166,8 @@ if [ -z "$simulator" ] || [ "$simulator" = verilator ]; then
            -Mdir "$work/verilator" -o gatesim "${sources[@]}" \
            > "$work/verilator_build.log" 2>&1; then
         pass "Verilator build in $((SECONDS - start)) s"
-        run_bench verilator "$work/verilator/gatesim" $selected +chains="$chains" "${fault_args[@]}" \
+        run_bench verilator "$work/verilator/gatesim" $selected +chains="$chains" +captures="$captures" \
+            "${fault_args[@]}" "${b_fault_args[@]}" \
             +verilator+rand+reset+2 +verilator+seed+"$seed"
     else
         tail -5 "$work/verilator_build.log"

@@ -3,28 +3,32 @@
 # run.sh : four-state reset simulation in Icarus Verilog
 # ============================================================================
 # Usage: tests/reset/run.sh [--skip-reset rst_n|pix_rst_n|trst_n] [--check-cycles N]
+#                           [--design FILE] [--work DIR]
 # Run from the project root. Exits 0 on PASS and 1 on FAIL.
 
 set -u
 
 skip_reset=""
 check_cycles=64
+design=design.json
+work=build/tests/reset
 while [ $# -gt 0 ]; do
     case "$1" in
         --skip-reset)   skip_reset="$2"; shift 2 ;;
         --check-cycles) check_cycles="$2"; shift 2 ;;
-        *) echo "usage: $0 [--skip-reset PORT] [--check-cycles N]"; exit 2 ;;
+        --design)       design="$2"; shift 2 ;;
+        --work)         work="$2"; shift 2 ;;
+        *) echo "usage: $0 [--skip-reset PORT] [--check-cycles N] [--design FILE] [--work DIR]"; exit 2 ;;
     esac
 done
 
 : "${PDK_ROOT:?PDK_ROOT is not set}"
-work=build/tests/reset
 mkdir -p "$work"
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
 
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
