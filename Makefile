@@ -24,8 +24,8 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 MODES    = func bist shift capture
 
 .PHONY: all synth floorplan place cts grt route finish views ci-place check-floorplan \
-        report-place eco eco-rtl eco-synth eco11 picture clean-flow bench ci-bench ci-early ci signoff ci-test-hold reset-sim check-layout \
-        gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults own-checks FORCE
+        report-place eco eco-rtl eco-synth eco11 macro-libs picture clean-flow bench ci-bench ci-early ci signoff ci-test-hold reset-sim check-layout \
+        gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults check-bist-reads own-checks FORCE
 
 all: place
 
@@ -294,16 +294,28 @@ ci-place: check-floorplan
 # ------------------------------------------------------------------------------
 SIGNOFF = signoff run signoff/nyasa_aoc.toml -D variant=$(FLOW_VARIANT)
 
+# Sign-off reads the two-port macro from a copy of the kit's view that also
+# launches B_DOUT from B_BIST_CLK, which clocks port B in BIST
+MACRO_LIB_DIR = build/lib
+MACRO_2P      = RM_IHPSG13_2P_256x16_c2_bm_bist
+MACRO_LIBS    = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(MACRO_LIB_DIR)/$(MACRO_2P)_$(corner).lib)
+
+macro-libs: $(MACRO_LIBS)
+
+$(MACRO_LIB_DIR)/$(MACRO_2P)_%.lib: flow/macro_bist_liberty.py
+	mkdir -p $(MACRO_LIB_DIR)
+	python3 flow/macro_bist_liberty.py $(SRAM_DIR)/lib/$(MACRO_2P)_$*.lib $@
+
 # Bench runs on the RTL, as sign-off builds them
-bench:
+bench: macro-libs
 	$(SIGNOFF) --only lock,design,bench
 
 # Bench, coverage and mutants; each signoff run empties its folder, so they share one run
-ci-bench:
+ci-bench: macro-libs
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # Constraints and taps of every mode on the placed database
-ci-early: $(RESULTS)/3_place.odb
+ci-early: $(RESULTS)/3_place.odb macro-libs
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb
 
 # The test-mode hold test passes on the release 1.1 RTL and fails on 1.0's
@@ -372,7 +384,16 @@ gatesim-b-faults: $(OWN_ODB)
 	    --simulator icarus --b-fault $$fault || status=1; \
 	done; exit $$status
 
-own-checks: reset-sim check-layout gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults
+# The BIST read of every macro timed in bist as a clk path, at the slow corner
+# with sign-off's extraction of the database
+CHECK_SPEF ?= build/signoff/nyasa_aoc_test_hold/parasitics
+
+check-bist-reads: $(OWN_ODB) macro-libs
+	ODB=$< SPEF_DIR=$(CHECK_SPEF) MODE=bist FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -no_init -exit flow/check_bist_reads.tcl
+
+own-checks: reset-sim check-layout gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults \
+            check-bist-reads
 
 # Two ECO rounds follow the flow: the first on the flow's own extraction, the
 # second on sign-off's extraction of the first round's result (run E: the
@@ -389,7 +410,7 @@ VARIANT_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)
 SIGNOFF_MODE   ?= --release
 RELEASE_ODB     = $(ECO11_RESULTS)/6_final.odb
 
-signoff: finish
+signoff: finish macro-libs
 	variant=$(FLOW_VARIANT); \
 	if $(MAKE) eco; then variant=$(ECO_VARIANT); else \
 	  echo "signoff: ECO round 1 failed, keeping $$variant"; fi; \

@@ -80,9 +80,9 @@ switch $sdc_mode {
         set_case_analysis 1 [get_pins -of_objects $bist_enable -filter "direction == output"]
     }
     shift {
-        # Scan shift: scan_clk drives every domain, resets are held off
+        # Scan shift: scan_clk drives every domain, resets are held off, and
+        # scan_en is timed as it changes (below)
         set_case_analysis 1 [get_ports test_mode]
-        set_case_analysis 1 [get_ports scan_en]
         set_case_analysis 1 [get_ports rst_n]
         set_case_analysis 1 [get_ports pix_rst_n]
         set_case_analysis 1 [get_ports trst_n]
@@ -92,7 +92,6 @@ switch $sdc_mode {
         # The scan protocol holds the resets high through capture as well, so
         # the asynchronous clears are not part of any pattern.
         set_case_analysis 1 [get_ports test_mode]
-        set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 1 [get_ports rst_n]
         set_case_analysis 1 [get_ports pix_rst_n]
         set_case_analysis 1 [get_ports trst_n]
@@ -187,7 +186,7 @@ if {$sdc_mode in {shift capture}} {
     set at_scan_clk [at_mean_arrival scan_clk]
     set scan_mode_inputs {}
     foreach port [all_inputs] {
-        if {[get_full_name $port] ne "scan_clk"} {
+        if {[get_full_name $port] ni {scan_clk scan_en}} {
             lappend scan_mode_inputs $port
         }
     }
@@ -195,6 +194,15 @@ if {$sdc_mode in {shift capture}} {
     set_input_delay  {*}$at_scan_clk -min 0.0 $scan_mode_inputs
     set_output_delay {*}$at_scan_clk -max [expr {0.4 * $scan_clk_period}] [all_outputs]
     set_output_delay {*}$at_scan_clk -min 0.0 [all_outputs]
+
+    # scan_en changes only in an idle scan_clk cycle, one without a pulse, at
+    # most 40% into it (doc/interface.rst, 10.5). It must settle at every scan
+    # select and clock-gate test enable, falling-edge registers included,
+    # before the next rising edge, and the last pulse lies a whole period
+    # before the change, so hold is not checked.
+    set_input_delay {*}$at_scan_clk 0.0 [get_ports scan_en]
+    set_max_delay [expr {0.6 * $scan_clk_period}] -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 if {$sdc_mode eq "flow"} {

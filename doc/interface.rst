@@ -902,8 +902,10 @@ A scan test proceeds as below.
    shift cycles as the chain's count, the bit shifted in first sits in the
    last register listed in the chain order file. The first bit out is that
    register's content, which is on ``scan_out`` before the first shift edge.
-4. With ``scan_clk`` low, set ``scan_en`` to 0, give one pulse of
-   ``scan_clk``, and set ``scan_en`` back to 1 with ``scan_clk`` low.
+4. After the last shift pulse, leave one idle ``scan_clk`` cycle, in which
+   ``scan_clk`` stays low throughout, and set ``scan_en`` to 0 within its
+   first 8 ns. Give one capture pulse, then leave another idle cycle and set
+   ``scan_en`` back to 1 within its first 8 ns.
 5. Shift the response out while the next pattern is shifted in, and repeat
    from step 4.
 6. To leave scan test, stop ``scan_clk`` low, set ``scan_en`` to 0 and
@@ -912,9 +914,16 @@ A scan test proceeds as below.
    ``pix_rst_n`` and ``trst_n`` as in section 3.2 before the functional
    clocks start.
 
-``test_mode`` and ``scan_en`` are held constant by case analysis in the
-timing sign-off of the shift and capture modes, so their changes are not
-timed. The flow assumes idle ``scan_clk`` cycles around each change of
-``scan_en``. How many are needed has not been derived from timing. The port
-budgets of the scan pins are given in the Nyasa-AOC integration notes,
-section 4.
+``scan_en`` reaches 9,306 scan multiplexer selects and 132 clock-gate test
+enables through a buffer tree, and the last of them, a clock gate in lane 0,
+up to 9.7 ns after the pin at the slow corner. The timing sign-off of the
+shift and capture modes bounds every ``scan_en`` path by 12 ns, the 60% of
+the period that is left after a change at 8 ns, and finds 0.57 ns to spare at
+that clock gate. The change therefore settles within its idle cycle, and one
+idle cycle before and one after each capture pulse are enough at 50 MHz.
+The falling-edge TAP registers ``u_tap.tdo`` and ``u_tap.tdo_en`` would see
+a change of ``scan_en`` inside a normal cycle too late, which is why the
+change is made only in an idle cycle. ``test_mode`` is held constant by case
+analysis in both modes, so its changes are not timed, and the protocol makes
+them with every clock low. The port budgets of the scan pins are given in
+the Nyasa-AOC integration notes, section 4.

@@ -160,30 +160,30 @@ diff -ruN a/rtl/sram_256x16.sv b/rtl/sram_256x16.sv
    input  logic                          func_hold,
    input  logic                          men,
    input  logic                          wen,
-@@ -35,15 +36,21 @@
-     end
-   end
- 
--  assign macro_men = men && !hold_q;
-+  assign macro_men = men && !hold_q && !test_mode;
- 
-   // ==========================================================================
-   // Macro, idle for BIST addresses beyond its depth
+@@ -42,12 +43,20 @@
    // ==========================================================================
    logic [15:0] macro_dout;
    logic        bist_men_in_depth;
+-
++  logic        macro_a_men;
 +  logic        macro_bist_men;
 +  logic        macro_bist_en;
- 
-+  // Scan loads the BIST bus at random, so test mode holds the BIST
-+  // enables low and BIST_EN at 0
++
++  // Scan loads every enable at random, so test mode holds them low and
++  // BIST_EN at 0
++  assign macro_a_men       = macro_men && !test_mode;
    assign bist_men_in_depth = bist_request.men && !bist_request.addr[8];
 +  assign macro_bist_men    = bist_men_in_depth && !test_mode;
 +  assign macro_bist_en     = bist_en && !test_mode;
  
    RM_IHPSG13_1P_256x16_c2_bm_bist u_sram (
      .A_CLK       (clk),
-@@ -56,8 +63,8 @@
+-    .A_MEN       (macro_men),
++    .A_MEN       (macro_a_men),
+     .A_WEN       (wen),
+     .A_REN       (ren),
+     .A_ADDR      (addr),
+@@ -56,8 +65,8 @@
      .A_DOUT      (macro_dout),
      .A_BM        (bm),
      .A_BIST_CLK  (clk),
@@ -194,14 +194,14 @@ diff -ruN a/rtl/sram_256x16.sv b/rtl/sram_256x16.sv
      .A_BIST_WEN  (bist_request.wen),
      .A_BIST_REN  (bist_request.ren),
      .A_BIST_ADDR (bist_request.addr[7:0]),
-@@ -101,8 +108,8 @@
+@@ -101,8 +110,8 @@
    bist_enable_check u_enable_check (
      .clk     (clk),
      .rst_n   (rst_n),
 -    .bist_en (bist_en),
 -    .enable  (macro_men || bist_men_in_depth)
 +    .bist_en (macro_bist_en),
-+    .enable  (macro_men || macro_bist_men)
++    .enable  (macro_a_men || macro_bist_men)
    );
  
  endmodule
@@ -216,30 +216,30 @@ diff -ruN a/rtl/sram_256x32.sv b/rtl/sram_256x32.sv
    input  logic                          func_hold,
    input  logic                          men,
    input  logic                          wen,
-@@ -35,15 +36,21 @@
-     end
-   end
- 
--  assign macro_men = men && !hold_q;
-+  assign macro_men = men && !hold_q && !test_mode;
- 
-   // ==========================================================================
-   // Macro, idle for BIST addresses beyond its depth
+@@ -42,12 +43,20 @@
    // ==========================================================================
    logic [31:0] macro_dout;
    logic        bist_men_in_depth;
+-
++  logic        macro_a_men;
 +  logic        macro_bist_men;
 +  logic        macro_bist_en;
- 
-+  // Scan loads the BIST bus at random, so test mode holds the BIST
-+  // enables low and BIST_EN at 0
++
++  // Scan loads every enable at random, so test mode holds them low and
++  // BIST_EN at 0
++  assign macro_a_men       = macro_men && !test_mode;
    assign bist_men_in_depth = bist_request.men && !bist_request.addr[8];
 +  assign macro_bist_men    = bist_men_in_depth && !test_mode;
 +  assign macro_bist_en     = bist_en && !test_mode;
  
    RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
      .A_CLK       (clk),
-@@ -56,8 +63,8 @@
+-    .A_MEN       (macro_men),
++    .A_MEN       (macro_a_men),
+     .A_WEN       (wen),
+     .A_REN       (ren),
+     .A_ADDR      (addr),
+@@ -56,8 +65,8 @@
      .A_DOUT      (macro_dout),
      .A_BM        (bm),
      .A_BIST_CLK  (clk),
@@ -250,14 +250,14 @@ diff -ruN a/rtl/sram_256x32.sv b/rtl/sram_256x32.sv
      .A_BIST_WEN  (bist_request.wen),
      .A_BIST_REN  (bist_request.ren),
      .A_BIST_ADDR (bist_request.addr[7:0]),
-@@ -101,8 +108,8 @@
+@@ -101,8 +110,8 @@
    bist_enable_check u_enable_check (
      .clk     (clk),
      .rst_n   (rst_n),
 -    .bist_en (bist_en),
 -    .enable  (macro_men || bist_men_in_depth)
 +    .bist_en (macro_bist_en),
-+    .enable  (macro_men || macro_bist_men)
++    .enable  (macro_a_men || macro_bist_men)
    );
  
  endmodule
@@ -280,21 +280,13 @@ diff -ruN a/rtl/sram_2p_256x16.sv b/rtl/sram_2p_256x16.sv
    input  nyasa_aoc_pkg::bist_request_t  bist_request,
    input  nyasa_aoc_pkg::bist_compare_t  bist_compare,
    input  logic                          bist_diag_mask,
-@@ -41,7 +43,7 @@
-     end
-   end
- 
--  assign macro_men = men && !hold_q;
-+  assign macro_men = men && !hold_q && !test_mode;
- 
-   // ==========================================================================
-   // Macro, idle for BIST addresses beyond its depth
-@@ -49,10 +51,29 @@
+@@ -49,13 +51,34 @@
    logic [15:0] macro_dout;
    logic        bist_men_in_depth;
    logic        bist_b_men_in_depth;
 +  logic        bist_b_read;
 +  logic        bist_a_access;
++  logic        macro_a_men;
 +  logic        macro_b_men;
 +  logic        macro_bist_men;
 +  logic        macro_bist_b_men;
@@ -311,6 +303,7 @@ diff -ruN a/rtl/sram_2p_256x16.sv b/rtl/sram_2p_256x16.sv
 +
 +  // Scan loads every enable at random, so test mode holds them low and
 +  // BIST_EN at 0
++  assign macro_a_men      = macro_men && !test_mode;
 +  assign macro_b_men      = b_men && !test_mode;
 +  assign macro_bist_men   = bist_a_access && !test_mode;
 +  assign macro_bist_b_men = bist_b_read && !test_mode;
@@ -318,8 +311,12 @@ diff -ruN a/rtl/sram_2p_256x16.sv b/rtl/sram_2p_256x16.sv
 +
    RM_IHPSG13_2P_256x16_c2_bm_bist u_sram (
      .A_CLK       (clk),
-     .A_MEN       (macro_men),
-@@ -64,15 +85,15 @@
+-    .A_MEN       (macro_men),
++    .A_MEN       (macro_a_men),
+     .A_WEN       (wen),
+     .A_REN       (ren),
+     .A_ADDR      (addr),
+@@ -64,15 +87,15 @@
      .A_DOUT      (macro_dout),
      .A_BM        (bm),
      .A_BIST_CLK  (clk),
@@ -338,7 +335,7 @@ diff -ruN a/rtl/sram_2p_256x16.sv b/rtl/sram_2p_256x16.sv
      .B_WEN       (1'b0),
      .B_REN       (b_ren),
      .B_ADDR      (b_addr),
-@@ -81,10 +102,10 @@
+@@ -81,10 +104,10 @@
      .B_DOUT      (b_dout),
      .B_BM        (16'h0000),
      .B_BIST_CLK  (clk),
@@ -352,7 +349,7 @@ diff -ruN a/rtl/sram_2p_256x16.sv b/rtl/sram_2p_256x16.sv
      .B_BIST_ADDR (bist_request.addr[7:0]),
      .B_BIST_DIN  (16'h0000),
      .B_BIST_BM   (16'h0000)
-@@ -105,7 +126,7 @@
+@@ -105,7 +128,7 @@
        bist_b_read_q <= 1'b0;
      end else begin
        dout_q        <= macro_dout;
@@ -361,7 +358,7 @@ diff -ruN a/rtl/sram_2p_256x16.sv b/rtl/sram_2p_256x16.sv
      end
    end
  
-@@ -127,13 +148,22 @@
+@@ -127,13 +150,22 @@
    // ==========================================================================
    // BIST collar
    // ==========================================================================
@@ -385,14 +382,14 @@ diff -ruN a/rtl/sram_2p_256x16.sv b/rtl/sram_2p_256x16.sv
      .diag_mask (bist_diag_mask),
      .data_a    (dout_q),
      .data_b    (b_dout_q),
-@@ -147,8 +177,8 @@
+@@ -147,8 +179,8 @@
    bist_enable_check u_enable_check (
      .clk     (clk),
      .rst_n   (rst_n),
 -    .bist_en (bist_en),
 -    .enable  (macro_men || b_men || bist_men_in_depth || bist_b_men_in_depth)
 +    .bist_en (macro_bist_en),
-+    .enable  (macro_men || macro_b_men || macro_bist_men || macro_bist_b_men)
++    .enable  (macro_a_men || macro_b_men || macro_bist_men || macro_bist_b_men)
    );
  
  endmodule
@@ -407,32 +404,31 @@ diff -ruN a/rtl/sram_512x64.sv b/rtl/sram_512x64.sv
    input  logic                          func_hold,
    input  logic                          men,
    input  logic                          wen,
-@@ -41,7 +42,7 @@
-     end
-   end
- 
--  assign macro_men = men && !hold_q;
-+  assign macro_men = men && !hold_q && !test_mode;
-   assign func_read = macro_men && ren;
- 
-   // ==========================================================================
-@@ -49,8 +50,14 @@
+@@ -49,12 +50,20 @@
    // ==========================================================================
    logic [63:0] macro_dout;
    logic        bist_read;
+-
+-  assign bist_read = bist_request.men && bist_request.ren;
++  logic        macro_a_men;
 +  logic        macro_bist_men;
 +  logic        macro_bist_en;
- 
--  assign bist_read = bist_request.men && bist_request.ren;
-+  // Scan loads the BIST bus at random, so test mode holds the BIST
-+  // enable low and BIST_EN at 0
++
++  // Scan loads every enable at random, so test mode holds them low and
++  // BIST_EN at 0
 +  assign bist_read      = bist_request.men && bist_request.ren;
++  assign macro_a_men    = macro_men && !test_mode;
 +  assign macro_bist_men = bist_request.men && !test_mode;
 +  assign macro_bist_en  = bist_en && !test_mode;
  
    RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
      .A_CLK       (clk),
-@@ -63,8 +70,8 @@
+-    .A_MEN       (macro_men),
++    .A_MEN       (macro_a_men),
+     .A_WEN       (wen),
+     .A_REN       (ren),
+     .A_ADDR      (addr),
+@@ -63,8 +72,8 @@
      .A_DOUT      (macro_dout),
      .A_BM        (bm),
      .A_BIST_CLK  (clk),
@@ -443,14 +439,14 @@ diff -ruN a/rtl/sram_512x64.sv b/rtl/sram_512x64.sv
      .A_BIST_WEN  (bist_request.wen),
      .A_BIST_REN  (bist_request.ren),
      .A_BIST_ADDR (bist_request.addr),
-@@ -154,8 +161,8 @@
+@@ -154,8 +163,8 @@
    bist_enable_check u_enable_check (
      .clk     (clk),
      .rst_n   (rst_n),
 -    .bist_en (bist_en),
 -    .enable  (macro_men || bist_request.men)
 +    .bist_en (macro_bist_en),
-+    .enable  (macro_men || macro_bist_men)
++    .enable  (macro_a_men || macro_bist_men)
    );
  
  endmodule

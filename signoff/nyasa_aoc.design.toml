@@ -30,8 +30,12 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The two-port macro's view adds the B_DOUT arc from B_BIST_CLK (make macro-libs)
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+lib.slow    = "build/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib"
+lib.typical = "build/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib"
+lib.fast    = "build/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib"
 
 # Crossings
 [[crossing]]
@@ -89,6 +93,18 @@ from   = ["u_bank_*.u_mem.u_collar.fail", "u_bank_*.u_mem.u_collar.fail_addr",
           "u_cmd.u_collar.fail", "u_cmd.u_collar.fail_addr"]
 to     = ["u_tap.dr_q"]
 reason = "BIST results hold still once done is set, and the TAP reads BIST_RESULT only after BIST_STATUS shows done through u_done_sync (doc/interface.rst)"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_cmd.u_sram.B_DOUT"]
+to     = ["u_cmd.b_dout_q"]
+reason = "port B of the command memory is launched by B_BIST_CLK, which is clk, while BIST_EN is high, and b_dout_q is clocked only after a BIST read of port B"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_cmd.u_sram.B_DOUT"]
+to     = ["u_streamer.mir_data"]
+reason = "B_BIST_CLK (clk) clocks port B only while BIST_EN is high, and no stream runs then; at all other times port B and the streamer run on pix_clk"
 
 # Scan
 [[inserted]]

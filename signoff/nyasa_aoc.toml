@@ -27,10 +27,3 @@ sources.VDD = [["TopMetal2", 246.68, 1704.16], ["TopMetal2", 719.88, 1704.16], [
                ["TopMetal2", 1666.28, 1704.16], ["TopMetal2", 2139.48, 1704.16], ["TopMetal2", 2612.68, 1704.16]]
 sources.VSS = [["TopMetal2", 246.68, 1754.16], ["TopMetal2", 719.88, 1754.16], ["TopMetal2", 1193.08, 1754.16],
                ["TopMetal2", 1666.28, 1754.16], ["TopMetal2", 2139.48, 1754.16], ["TopMetal2", 2612.68, 1754.16]]
-
-# Crossings
-[[crossing]]
-scheme = "other"
-from   = ["u_cmd.u_sram.B_DOUT"]
-to     = ["u_cmd.b_dout_q"]
-reason = "port B of the command memory is launched by B_BIST_CLK, which is clk, while BIST_EN is high, and b_dout_q is clocked only after a BIST read of port B"

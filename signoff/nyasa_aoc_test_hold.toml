@@ -26,19 +26,13 @@ sources.VDD = [["TopMetal2", 322.08, 1791.76], ["TopMetal2", 772.08, 1791.76], [
 sources.VSS = [["TopMetal2", 246.68, 1791.76], ["TopMetal2", 719.88, 1791.76], ["TopMetal2", 1193.08, 1791.76],
                ["TopMetal2", 1666.28, 1791.76], ["TopMetal2", 2139.48, 1791.76], ["TopMetal2", 2612.68, 1791.76]]
 
-# Crossings
-[[crossing]]
-scheme = "other"
-from   = ["u_cmd.u_sram.B_DOUT"]
-to     = ["u_cmd.b_dout_q", "u_cmd.dout_q"]
-reason = "port B of the command memory is launched by B_BIST_CLK, which is clk, while BIST_EN is high, and b_dout_q and dout_q take its word only after a BIST read of port B"
 
 # The ECO adds cells to the release 1.0 layout and moves none
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/nyasa_aoc/$start/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco11_*", "u_mbist.pass_b$_DFFE_PN0P_", "u_cmd.bist_b_read_q$_DFF_PN0_", "FILLER_*"]
-reason = "the test-hold gates, the port B pass logic and its two registers are new (eco11_*, u_mbist.pass_b, u_cmd.bist_b_read_q), and the filler cells are taken out and placed again around them"
+except = ["u_mbist.pass_b$_DFFE_PN0P_", "u_cmd.bist_b_read_q$_DFF_PN0_"]
+reason = "the two registers of the port B pass are new sinks of the clk tree"
 
 # ECO size: 83 cells by design (47 hold gates, 7 test_mode buffers, 29 cells
 # of the port B pass), no start cell moved
@@ -49,3 +43,9 @@ max    = 100
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# Nets rerouted: the 148 nets of the new cells, and the neighbours that the
+# router and the antenna repair take up again (337 in the run that set it)
+[[goal]]
+figure = "nets_rerouted"
+max    = 400

@@ -862,6 +862,42 @@ module gatesim_tb;
   // A BIST_EN that changed between two samples must have every enable of
   // its macro low at both.
   bit   monitoring   = 1'b0;
+  // The scan protocol changes scan_en only in an idle scan_clk cycle, here
+  // 2 ns after the period starts. The task waits for the next falling edge,
+  // stops the clock for the following period and changes scan_en in it, so a
+  // capture pulse lies between two calls.
+  task automatic idle_change(input logic value);
+    @(negedge scan_clk);
+    scan_clock = 1'b0;
+    #12000;
+    scan_en = value;
+    #8000;
+    scan_clock = 1'b1;
+  endtask
+
+  // The constraints bound scan_en by 60% of the period and check no hold, so
+  // every change must come a whole period after the last rising edge of
+  // scan_clk and 12 ns or more before the next one
+  realtime last_scan_edge   = -1.0e9;
+  realtime last_scan_enable = -1.0e9;
+  int      scan_enable_changes = 0;
+
+  always @(posedge scan_clk) begin
+    last_scan_edge = $realtime;
+    if (test_mode === 1'b1)
+      check($realtime - last_scan_enable >= 12000.0,
+            $sformatf("scan_clk rose %0.0f ps after a change of scan_en", $realtime - last_scan_enable));
+  end
+
+  always @(scan_en) begin
+    last_scan_enable = $realtime;
+    if (test_mode === 1'b1) begin
+      scan_enable_changes = scan_enable_changes + 1;
+      check($realtime - last_scan_edge >= 20000.0,
+            $sformatf("scan_en changed %0.0f ps after a rising edge of scan_clk", $realtime - last_scan_edge));
+    end
+  end
+
   bit   in_test_mode = 1'b0;
   int   test_edges   = 0;
   int   bist_en_changes [BIST_PINS];
@@ -944,10 +980,8 @@ module gatesim_tb;
         scan_in = $urandom;
       end
       if (load < captures) begin
-        @(negedge scan_clk);
-        scan_en = 1'b0;
-        @(negedge scan_clk);
-        scan_en = 1'b1;
+        idle_change(1'b0);
+        idle_change(1'b1);
       end
     end
     @(negedge scan_clk);
@@ -955,6 +989,8 @@ module gatesim_tb;
     #40000;
     $display("INFO %0d chain loads of %0d shift cycles with %0d capture pulses between them, %0d scan_clk cycles",
              captures + 1, longest, captures, test_edges);
+    check(scan_enable_changes == 2 * captures + 1,
+          $sformatf("scan_en changed %0d times in test mode, expected %0d", scan_enable_changes, 2 * captures + 1));
 
     // Clear every register while test_mode is still 1, leave test mode with
     // every clock low, then reset every domain
