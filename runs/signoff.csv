@@ -1,16 +1,31 @@
 name,figure,value
 nyasa_aoc,bench_frame_cycles,3178
 nyasa_aoc,bench_latency_cycles,114
-nyasa_aoc,cell_area_um2,1.11938e+06
+nyasa_aoc,cell_area_um2,1.11863e+06
 nyasa_aoc,core_area_um2,5.03339e+06
 nyasa_aoc,die_area_um2,5.13758e+06
-nyasa_aoc,excepted_endpoints,920
-nyasa_aoc,exceptions,25
-nyasa_aoc,hold_slack_ns,0.009937
-nyasa_aoc,max_delays_ns,8.333
+nyasa_aoc,excepted_endpoints,38656
+nyasa_aoc,exceptions,28
+nyasa_aoc,hold_slack_ns,0.033353
+nyasa_aoc,max_delays_ns,20.333
 nyasa_aoc,period_ns,8.333
-nyasa_aoc,power_mw,96.8209
-nyasa_aoc,setup_slack_ns,0.03181
+nyasa_aoc,power_mw,97.3223
+nyasa_aoc,setup_slack_ns,0.116801
 nyasa_aoc,synth_cells,47674
-nyasa_aoc,timed_endpoints,104941
-nyasa_aoc,wire_length_um,4.52519e+06
+nyasa_aoc,timed_endpoints,123807
+nyasa_aoc,wire_length_um,4.49759e+06
+nyasa_aoc_test_hold,bench_frame_cycles,3178
+nyasa_aoc_test_hold,bench_latency_cycles,114
+nyasa_aoc_test_hold,cell_area_um2,1.11966e+06
+nyasa_aoc_test_hold,core_area_um2,5.03339e+06
+nyasa_aoc_test_hold,die_area_um2,5.13758e+06
+nyasa_aoc_test_hold,excepted_endpoints,38664
+nyasa_aoc_test_hold,exceptions,28
+nyasa_aoc_test_hold,hold_slack_ns,0.030476
+nyasa_aoc_test_hold,max_delays_ns,20.333
+nyasa_aoc_test_hold,period_ns,8.333
+nyasa_aoc_test_hold,power_mw,115.818
+nyasa_aoc_test_hold,setup_slack_ns,0.114186
+nyasa_aoc_test_hold,synth_cells,47739
+nyasa_aoc_test_hold,timed_endpoints,118223
+nyasa_aoc_test_hold,wire_length_um,4.51711e+06
