@@ -366,19 +366,26 @@ the ECO's routed database.
        ``clk`` crossing under a maximum delay that ignores clock latency,
        because the kit's Liberty launches B_DOUT from B_CLK only.
      - medium
-     - In ``bist`` a generated clock of ``clk`` on B_CLK, with the latency
-       of ``clk`` at B_BIST_CLK (``constraints/bist.sdc``).
-     - ``flow/check_bist_reads.tcl`` on the BIST read of every macro;
-       sign-off timing in ``bist``.
+     - Sign-off reads the macro from a copy of the kit's view with the
+       B_DOUT arc from B_BIST_CLK as well (``flow/macro_bist_liberty.py``).
+       ``bist.sdc`` cuts the B_CLK arc and ``func.sdc`` the B_BIST_CLK one.
+     - ``flow/check_bist_reads.tcl`` on the BIST read of every macro, which
+       fails with the kit's view and passes with the copy; sign-off timing
+       in ``bist``.
    * - T4
      - ``scan_en`` is held by case analysis in every sign-off mode, so its
        path to about 9,300 scan multiplexers and the clock gates is timed
        nowhere, and the idle ``scan_clk`` cycles around a capture were not
        derived.
      - medium
-     - ``scan_en`` is timed against ``scan_clk`` in ``shift`` and
-       ``capture``, and the protocol gives the idle cycles (interface 10.5).
-     - Sign-off timing in ``shift`` and ``capture``.
+     - ``scan_en`` changes only in an idle ``scan_clk`` cycle, and is
+       bounded by the 12 ns left of that cycle in ``shift`` and ``capture``
+       (interface 10.5). Timed against ``scan_clk`` with the 40% budget
+       instead, it missed by 2.4 ns at the falling-edge TAP registers and
+       broke the port skew limit of ``scan_clk``.
+     - Sign-off timing in ``shift`` and ``capture`` (0.57 ns to spare at a
+       lane 0 clock gate); ``gatesim --only hold`` makes every change in an
+       idle cycle and asserts the rule.
    * - T5
      - The supply pins lie inside the abstract's TopMetal2 blockage, and a
        VDD line from the north edge would cross the VSS strap.
@@ -406,15 +413,16 @@ the ECO's routed database.
        arc from B_BIST_CLK to B_CLK, so setup is optimistic by the ``clk``
        insertion delay.
      - high
-     - Its source latency is set to the propagated arrival of ``clk`` at
-       B_BIST_CLK at the session's corner.
+     - No generated clock. Sign-off refuses a latency set on one, and an
+       input delay at B_DOUT, so the arc is added to a copy of the view (T3).
      - ``flow/check_bist_reads.tcl``.
    * - P2
      - The new clock is in no clock group, so B_DOUT paths into ``pix_clk``
        registers are timed as synchronous in ``bist``.
      - high
-     - Its paths to and from ``pix_clk`` take the crossing bound of
-       ``common.tcl``.
+     - No new clock. In ``bist`` the streamer's ``data_valid_q`` is held at
+       0, since no stream runs during BIST, so B_DOUT meets no ``pix_clk``
+       register there.
      - Sign-off timing and crossings in ``bist``.
    * - P3
      - The planned second pass read each command memory word through both

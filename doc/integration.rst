@@ -155,13 +155,21 @@ mission timing and the others for its test modes.
    ============================ =============== ===============================================
    ``nyasa_aoc_func.sdc``       func            ``test_mode`` 0, ``scan_en`` 0
    ``nyasa_aoc_bist.sdc``       bist            as func, with the BIST enable register held at 1
-   ``nyasa_aoc_shift.sdc``      shift           ``test_mode`` 1, ``scan_en`` 1, resets at 1
-   ``nyasa_aoc_capture.sdc``    capture         ``test_mode`` 1, ``scan_en`` 0, resets at 1
+   ``nyasa_aoc_shift.sdc``      shift           ``test_mode`` 1, resets at 1
+   ``nyasa_aoc_capture.sdc``    capture         ``test_mode`` 1, resets at 1
    ============================ =============== ===============================================
 
 Each file is the block's constraint set as read on the routed database, with
 propagated clocks, a 5% on-chip-variation derate, and the uncertainties of
-3% of the period for setup and 50 ps for hold.
+3% of the period for setup and 50 ps for hold. In shift and capture
+``scan_en`` is not held: it is bounded by 12 ns from its pin, because the
+scan protocol changes it only in an idle ``scan_clk`` cycle (interface
+datasheet, section 10.5). The BIST SDC times the port B read of the command
+memory from ``clk`` at B_BIST_CLK, which needs the B_DOUT arc from B_BIST_CLK
+that the kit's Liberty of RM_IHPSG13_2P_256x16_c2_bm_bist lacks, so the chip
+must read that macro inside the block from a view with the arc
+(``flow/macro_bist_liberty.py``) when it times the BIST mode with the
+netlist.
 
 5 Power
 =======

@@ -752,14 +752,14 @@ after global placement into eight chains, chain ``n`` from ``scan_in[n]`` to
 placement, and each starts and ends on a ``clk`` register. The macros and the latches of the clock gates are not in the
 chains. In test mode every domain runs on ``scan_clk``, through its own clock
 multiplexer and clock tree, as given below with the register counts of the
-layout of release 1.0.
+layout of release 1.1.
 
 .. table:: Scan clock of each domain
 
    =========== ==================== ====================================== ========== ======
    Domain      Multiplexer          Active edge of ``scan_clk``            Registers  Chain
    =========== ==================== ====================================== ========== ======
-   ``clk``     ``u_clk_mux``        rising                                 9,011      0 to 7
+   ``clk``     ``u_clk_mux``        rising                                 9,013      0 to 7
    ``pix_clk`` ``u_pix_clk_mux``    rising                                 54         7
    ``tck``     ``u_tck_mux``        rising, falling for ``u_tap.tdo`` and  239        6
                                     ``u_tap.tdo_en``
@@ -767,7 +767,7 @@ layout of release 1.0.
 
 The registers of the ``pix_clk`` and ``tck`` domains each form one segment
 inside a ``clk`` chain. A lockup latch (``sg13g2_dllrq_1``) is placed at every
-change of domain along a chain, four in the layout of release 1.0. Its gate is
+change of domain along a chain, four in the layout of release 1.1. Its gate is
 the clock of the register ahead of it, and it is open while that clock is
 low. The three domain trees are balanced for ``scan_clk`` but remain separate
 trees, and the latch passes each bit half a period after the launching edge,
@@ -785,9 +785,10 @@ has registers.
 
 The flow writes the chain order to ``scan_chains.txt`` when it stitches the
 chains, in the results folder of its variant, beside the final database
-(``build/flow/results/ihp-sg13g2/nyasa_aoc/base_eco_eco/scan_chains.txt`` for
-the layout of release 1.0). Each ECO stage copies the file into the results of its
-own variant and rewrites it where it reorders synchronizer stages. The
+(``build/flow/results/ihp-sg13g2/nyasa_aoc/release_1_1/scan_chains.txt`` for
+the layout of release 1.1). Each ECO stage copies the file into the results of
+its own variant and rewrites it where it reorders synchronizer stages or adds
+registers. The
 hand-off views carry it as ``nyasa_aoc_scan_chains.txt``. The file holds one
 section per chain, with the lines below.
 
@@ -809,21 +810,23 @@ input, and the last one drives ``scan_out[N]``. The port buffers and hold
 delay cells on the scan ports add no stage. A latch line stands between the
 two registers that the latch joins. The domain clock names the functional
 clock of the register's domain, and in test mode every domain runs on
-``scan_clk``. For the layout of release 1.0 the file gives the figures below.
+``scan_clk``. For the layout of release 1.1 the file gives the figures below.
 
-.. table:: Chains of the layout of release 1.0
+.. table:: Chains of the layout of release 1.1
 
    ======== ========== ============= ===============================================
    Chain    Registers  Shift cycles  Lockup latches
    ======== ========== ============= ===============================================
    0 to 5   1,163      1,163         none
-   6        1,163      1,162         ``clk to tck`` and ``tck to clk``
-   7        1,163      1,163         ``clk to pix_clk`` and ``pix_clk to clk``
+   6        1,164      1,163         ``clk to tck`` and ``tck to clk``
+   7        1,164      1,164         ``clk to pix_clk`` and ``pix_clk to clk``
    ======== ========== ============= ===============================================
 
-The chains hold 9,304 registers. A load or an unload takes as many shift
-cycles as the longest chain, 1,163, and the shorter chain 6 takes one pad bit
-ahead of its pattern. The file is written anew for each layout, and its
+The chains hold 9,306 registers, the 9,304 of release 1.0 and the two
+registers of the port B pass, which the ECO stitches into chains 6 and 7
+(``u_cmd.bist_b_read_q`` and ``u_mbist.pass_b``). A load or an unload takes
+as many shift cycles as the longest chain, 1,164, and the shorter chains 0
+to 6 take one pad bit ahead of their patterns. The file is written anew for each layout, and its
 header counts take precedence over the figures above.
 
 10.3 Test pins, resets and clock gates
@@ -837,10 +840,12 @@ The test pins and the resets are held as below in the two scan modes.
    Pin            Shift       Capture     Effect when ``test_mode`` is 1
    ============== =========== =========== =================================================
    ``test_mode``  1           1           selects ``scan_clk`` in the three clock
-                                          multiplexers and takes every domain's reset from
-                                          ``rst_n``, bypassing the synchronizers
+                                          multiplexers, takes every domain's reset from
+                                          ``rst_n``, bypassing the synchronizers, and holds
+                                          every macro enable and BIST_EN at 0
    ``scan_en``    1           0           1 selects the scan input of every register and
-                                          opens every clock gate
+                                          opens every clock gate; changed only in an idle
+                                          ``scan_clk`` cycle (section 10.5)
    ``scan_clk``   shift       one pulse   clock of every register and macro port
                   clock
    ``rst_n``      1           1           asynchronous clear of every register of all

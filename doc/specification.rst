@@ -371,10 +371,19 @@ The sign-off modes are listed below.
    Mode       Clocks                 Held by case analysis
    ========== ====================== =======================================================
    func       clk, pix_clk, tck      ``test_mode`` 0, ``scan_en`` 0
-   shift      scan_clk               ``test_mode`` 1, ``scan_en`` 1, resets 1
-   capture    scan_clk               ``test_mode`` 1, ``scan_en`` 0, resets 1
-   bist       clk, pix_clk, tck      ``test_mode`` 0, ``scan_en`` 0, ``u_mbist.bist_en_q`` 1
+   shift      scan_clk               ``test_mode`` 1, resets 1
+   capture    scan_clk               ``test_mode`` 1, resets 1
+   bist       clk, pix_clk, tck      ``test_mode`` 0, ``scan_en`` 0, ``u_mbist.bist_en_q`` 1,
+                                     ``u_streamer.data_valid_q`` 0
    ========== ====================== =======================================================
+
+In shift and capture ``scan_en`` is bounded by 12 ns from the pin, because
+the scan protocol changes it only in an idle ``scan_clk`` cycle
+(``interface.rst`` section 10.5), so both modes time both of its values.
+Sign-off reads the two-port macro from a copy of the kit's view that also
+launches B_DOUT from B_BIST_CLK. The ``bist`` mode cuts the B_CLK arc and
+``func`` the B_BIST_CLK arc, so that the port B read of the BIST is timed
+from ``clk``.
 
 7.2 Scan
 --------

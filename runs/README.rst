@@ -42,6 +42,11 @@ Release 1.0          GDS, flow      -0.045    -0.309    -0.011     0         0  
 Release 1.0          ECO 1, own     +0.117    0.00      +0.060     n/a       0    n/a            ``release_1_0.rst``
 Release 1.0          ECO 2, own     +0.117    0.00      +0.059     n/a       0    n/a            ``release_1_0.rst``
 Release 1.0          GDS, sign-off  +0.117    0.00      +0.033     0         0    1,118,634      ``release_1_0.rst``
+ECO 1.1, r11a        ECO, own STA   +0.114    0.00      -0.213     n/a       0    n/a            ``release_1_1.rst``
+ECO 1.1, r11d        ECO, own STA   +0.114    0.00      +0.018     n/a       0    n/a            ``release_1_1.rst``
+ECO 1.1, r11e        ECO, own STA   +0.114    0.00      +0.050     n/a       0    n/a            ``release_1_1.rst``
+ECO 1.1, r11e        GDS, sign-off  -2.430    -4.86     +0.030     0         0    1,119,700      ``release_1_1.rst``
+ECO 1.1, r11f        ECO, own STA   +0.114    0.00      +0.050     n/a       0    n/a            ``release_1_1.rst``
 ===================  =============  ========  ========  =========  ========  ===  =============  =========================
 
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.
@@ -66,6 +71,13 @@ The release 1.0 rows are the flow's final database as the first ECO round
 reads it (its own extraction, slow and fast scaled), the two ECO rounds'
 own timing, and the release sign-off run, which compared its figures with
 run E's record.
+
+The ECO 1.1 rows are runs of ``flow/eco_test_hold.tcl`` on the release 1.0
+database (``release_1_1.rst`` section 3), each with the flow's SDC and its
+own extraction; r11e's sign-off row is the timing check with ``scan_en``
+then timed at the 40% budget, whose misses are the falling-edge TAP
+registers. The per-mode figures of the release 1.0 run are in
+``release_1_0_modes.rst``.
 
 The wire estimate against extraction is recorded in ``rc_calibration.rst``
 (run C, fit) and ``eight_lane_pass.rst`` (run D, check), and the clock plan

@@ -166,7 +166,34 @@ gave SIGNOFF PASS (30 passed) in 22 minutes at ``-j 5``. A second clean run
 of 8c4031c was stopped after its first ECO round, once 63696dd had added
 the runs with delays, and is not used.
 
-6. Not run
+6. Record and extra DRC on the released database
+------------------------------------------------
+
+After release 1.0, ``signoff run signoff/nyasa_aoc.toml -D
+variant=base_eco_eco --record -j 6`` ran on the released database itself, in
+a clone of 63696dd. It is the full non-release run, so it takes the kit's
+extra DRC rules as well, and it wrote the figures into ``runs/signoff.csv``
+in place of run E's.
+
+.. code-block:: text
+
+   PASS  lvs          13 of 13 items passed, 1262 s
+   PASS  mutants      2 of 2 items passed, 1824 s
+   PASS  drc          3 of 3 items passed, 7524 s
+           note: density was not checked
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=97.322 period_ns=8.333 setup_slack_ns=0.1168 hold_slack_ns=0.033353 ...
+   SIGNOFF PASS nyasa_aoc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The constraints of release 1.1 time ``scan_en`` in the scan modes and the
+port B read of the BIST from ``clk``, which changes the timing figures of
+the same database (timed endpoints 104,941 to 123,807, exceptions 25 to 28,
+excepted endpoints 920 to 38,656). A ``--record --only timing`` run renewed
+those rows; its setup and hold figures (+0.117 and +0.033 ns) are those of
+the release run. The per-mode figures of the release run are in
+``release_1_0_modes.rst``.
+
+7. Not run
 ----------
 
 No scan patterns were generated. The views were not compared with the

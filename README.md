@@ -12,93 +12,117 @@ OpenROAD-flow-scripts.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the GDS of release 1.0 (twelve 512 x 64 banks in four rows
-with the eight lanes in the two channels between them, the map, references
-and command memory along the south edge, and the TopMetal1 and TopMetal2
-grid over all).
+The picture is the GDS of the release 1.1 layout (twelve 512 x 64 banks in
+four rows with the eight lanes in the two channels between them, the map,
+references and command memory along the south edge, the TopMetal1 and
+TopMetal2 grid over all, and the twelve supply pins on the north edge).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is built from commit 63696dd. Its figures come from one `make
-signoff NUM_CORES=10` in a fresh clone of that commit with an empty `build/`: the
-flow to GDS, two ECO rounds, the sign-off command against the release bars,
-the project's own checks and the hand-off views, in one run that ended with
-SIGNOFF PASS and every own check passing (`runs/release_1_0.rst`). Later
-commits change records and documents, and df3bd27 moves the steps that the
-two gate-level scripts share into `tests/gatesim/common.sh` without changing
-what they check (rerun on run E's database, all passing).
+Release 1.1 is release 1.0's layout with one production-test ECO, built from
+commit 2425aec. `make signoff` rebuilds the release 1.0 database from the
+unchanged 1.0 RTL and flow, signs it off as `nyasa_aoc`, applies the ECO
+and signs the result off as `nyasa_aoc_test_hold`, then runs the project's
+own checks on it and writes its hand-off views (`runs/release_1_1.rst`).
+What changed since 1.0:
+
+- While `test_mode` is 1, a gate beside each macro holds every memory enable
+  and BIST_EN at 0, so scan shift and capture no longer read and write the
+  fifteen macros at random (47 gates, 7 buffers).
+- The BIST runs March C- a second time, reading the command memory through
+  port B and writing it through port A, so port B's decoder and outputs are
+  tested with both backgrounds in both address orders. A run takes 10,542
+  `clk` cycles at the TAP (5,406 in 1.0), and a port B failure reports bit 8
+  of `u_cmd`'s result at 1. Two registers are added, both in the scan chains.
+- The port B read of the BIST is timed from `clk` at B_BIST_CLK, through a
+  copy of the kit's macro view that has that arc (`make macro-libs`), and
+  `scan_en` is timed in shift and capture, bounded by the idle `scan_clk`
+  cycle in which the scan protocol now changes it.
+- The supply pins are TopMetal2 stubs at the north edge, reachable from the
+  chip's north-edge straps; release 1.0's pins lay inside the abstract's
+  blockage.
+- `eco/release_1_1.patch` holds the RTL and model change,
+  `flow/eco_test_hold.tcl` and `flow/eco_supply_taps.tcl` the layout change,
+  and `signoff/nyasa_aoc_test_hold.toml` its sign-off, with a `[frozen]`
+  table against the release 1.0 database and equivalence with the patched
+  RTL's own synthesis.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure that
-release 1.0's run measured, unless another run is named. Commits are those
-of this repository.
+The table gives each target of the specification against the release 1.1
+database. The figures come from the ECO run r11f on the release 1.0 database
+(commit 1f202a2's script, `runs/release_1_1.rst`), signed off with
+`signoff run signoff/nyasa_aoc_test_hold.toml` at 2425aec, unless another
+run is named. Commits are those of this repository.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.117 ns in `func` and `bist` (+1.047 ns in `shift` and `capture`) | release 1.0, 63696dd |
-| Hold, every mode and corner | WNS >= 0 | +0.033 ns at fast in `shift` and `capture` (+0.059 ns in `func` and `bist`) | release 1.0, 63696dd |
-| Recovery, removal, output setup and hold in every mode | WNS >= 0 | met | release 1.0, 63696dd |
-| Pixel clock, TCK | 20 ns, 50 ns | met | release 1.0, 63696dd |
-| Loop latency | <= 150 cycles | 114 cycles | bench `test=workload`, release 1.0 |
-| Commit period, back-to-back frames | <= 3,222 cycles at 8 lanes | 3,178 cycles | bench `test=workload`, release 1.0 |
-| Cells (specification's estimate) | about 31,000 | 38,284 without ABC buffers (47,674 with the 9,390 ABC buffers that the floorplan removes) | synthesis, release 1.0 |
-| Outline | 1.6:1 from 53%, die 5.00 to 5.15 mm2 | core 2,839.20 x 1,776.60 um, 52.9%, die 5.138 mm2 | release 1.0, 63696dd |
-| Macro clock pins | within 0.3 ns after the register mean | 0.23 ns before to 0.20 ns after, slow corner | release 1.0, `flow/check_layout.tcl` |
-| Scan chains | 8, within one flop | 8 chains of 1,163 registers, 4 lockup latches; every chain shifts as listed on the routed netlist, without delays and with typical routed delays | release 1.0, `tests/gatesim` |
-| BIST of all macros | within 50,000 cycles | 5,406 cycles on the routed netlist, every macro passes; a stuck cell in a macro of each type is reported at its word; without delays and with typical routed delays | release 1.0, `tests/gatesim` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | 17 of 17 bench items; coverage and both mutant bars pass (survivors argued in `runs/bench_and_mutants.rst`) | release 1.0, 63696dd |
-| Clock-pin slew, port skew | 150 ps; 0.5, 0.6 and 1.5 ns | 40 ps; worst port skew 0.32 ns | release 1.0, 63696dd |
-| Slew, capacitance, fanout | Liberty's limits | met at every corner | release 1.0, 63696dd |
-| Port buffers | every signal port | met | release 1.0, 63696dd |
-| Hold buffers | < 10% of cell area | 2.88% | release 1.0, `flow/check_layout.tcl` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | release 1.0, `flow/check_layout.tcl` |
-| Routing, antennas, LVS, equivalence | clean | pass | release 1.0, 63696dd |
-| Static IR drop | <= 1.6% at the heavier workload | 0.44% (5.2 mV) at all-bank BIST, 97.3 mW | release 1.0, 63696dd |
-| Crossings | every crossing a listed scheme | met | release 1.0, 63696dd |
-| DRC | clean | no marker in the kit's main rules (release run) or its extra rules (`--only drc` on the identical layout of the fe920d1 clean run); density not checked | release 1.0, 63696dd |
-| Goals, record | die area, bench figures; within 2% of `runs/signoff.csv` | all four goals pass; every recorded figure within 2% of run E's record | release 1.0, 63696dd |
+| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.114 ns in `func` and `bist`; +0.565 ns in `shift` and `capture` (`scan_en` to a lane clock gate) | r11f, 2425aec |
+| Hold, every mode and corner | WNS >= 0 | +0.030 ns at fast in `shift` and `capture`; +0.057 ns in `func` and `bist` | r11f, 2425aec |
+| Recovery, removal, output setup and hold in every mode | WNS >= 0 | met | r11f, 2425aec |
+| Pixel clock, TCK | 20 ns, 50 ns | met | r11f, 2425aec |
+| BIST read of every macro, timed from `clk` in `bist` | clk path, slack >= 0 | met, worst +0.114 ns (bank 8 into its host capture); port B of `u_cmd` +1.893 ns setup, +4.914 ns hold | r11f, `make check-bist-reads` |
+| Loop latency | <= 150 cycles | 114 cycles | bench `test=workload`, patched RTL |
+| Commit period, back-to-back frames | <= 3,222 cycles at 8 lanes | 3,178 cycles | bench `test=workload`, patched RTL |
+| Cells (specification's estimate) | about 31,000 | 38,205 without ABC buffers in the patched RTL's synthesis; 83 cells added to the layout | r11f, 2425aec |
+| Outline | 1.6:1 from 53%, die 5.00 to 5.15 mm2 | core 2,839.20 x 1,776.60 um, die 5.138 mm2, unchanged | r11f, 2425aec |
+| Macros in test mode | held | every word of the fifteen macros kept through four loads and three captures of random scan data, no BIST_EN change with an enable high; release 1.0 fails both | r11f, `tests/gatesim --only hold`; RTL `tests/test_hold` |
+| Scan chains | 8, within one flop | 8 chains of 1,163 and 1,164 registers, 4 lockup latches; every chain shifts as listed on the routed netlist | r11f, `tests/gatesim` |
+| BIST of all macros | within 50,000 cycles | 10,542 cycles on the routed netlist, every macro passes; a stuck cell in a macro of each type, and four port B faults, each reported at the address that the March order gives | r11f, `tests/gatesim` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | 17 of 17 bench items on the patched RTL; coverage and both mutant bars pass | r11f, 2425aec |
+| Clock-pin slew, port skew | 150 ps; 0.5, 0.6 and 1.5 ns | met | r11f, 2425aec |
+| Slew, capacitance, fanout | Liberty's limits | met at every corner | r11f, 2425aec |
+| Hold buffers | < 10% of cell area | met | r11f, `flow/check_layout.tcl` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | r11f, `flow/check_layout.tcl` |
+| Routing, antennas, LVS, equivalence, frozen | clean; no start cell moved | pass; 0 cells moved, 83 added | r11f, 2425aec |
+| Static IR drop | <= 1.6% at the heavier workload | 0.54% (6.5 mV, VSS; VDD 0.49%) at all-bank BIST, 115.8 mW, fed at the twelve north-edge pins; the BIST workload spends longer on the macros with the second pass (97.3 mW in 1.0) | r11f, 2425aec |
+| Crossings | every crossing a listed scheme | met | r11f, 2425aec |
+| DRC | clean | no marker in the kit's main rules; extra rules: see Status | r11f, 2425aec |
+| Goals, record | die area, bench figures, ECO size; within 2% of `runs/signoff.csv` | see Status | release run |
 
 ## Status
 
-Release 1.0 is signed off. `signoff run --release` gave SIGNOFF PASS on
-the database that `make signoff` built from a clean checkout of 63696dd,
-with every check that applies passing in `func`, `shift`, `capture` and
-`bist` at every corner (30 passed; frozen, rebuilt, levels and faults do
-not apply), and `signoff/pending` is empty. The project's own checks
-passed on the same database: the four-state reset simulation, the layout
-targets, scan shift and BIST on the routed netlist without delays (Icarus
-and Verilator) and with typical-corner routed delays (Icarus with SDF), and
-BIST with one stuck cell in a macro of each type, each reported through
-the TAP at its own word. The release run's sign-off leaves out the kit's
-extra DRC rules, as sign-off does for a release of this size, so they were
-run on their own on the identical layout of the first clean run (fe920d1), and found
-no marker (`runs/release_1_0.rst`).
-
-The record in `runs/signoff.csv` is run E's (`runs/closure_pass.rst`),
-which was signed off with the extra rules included; the release run's
-figures lie within 2% of it, as its record check requires. The flow is
-repeatable at a fixed thread count: two clean runs at `NUM_CORES=10`
-gave the same routed netlist and DEF.
+Release 1.1 is not yet signed off in a clean-checkout run. Every check of
+`signoff run signoff/nyasa_aoc_test_hold.toml` that has reported on the ECO
+database r11f passed (lock, design, size, structure, frozen, antenna, bench,
+placement, crossings, equivalence, grid, LVS, parasitics, electrical, slack,
+corners, routing, power, coverage, clocks, constrained, exceptions, sdc,
+macros, IR, rtl, gatesim), and so did every own check (`make own-checks`
+and `make check-bist-reads`); the kit's DRC decks and the mutants were still
+running when this was written. The clean-checkout `make signoff
+NUM_CORES=10` of 2425aec, which builds release 1.0 again, signs both levels
+off with `--release` and writes the views, was started; its result goes into
+`runs/release_1_1.rst`.
 
 Open, and written down in `doc/integration.rst` section 8:
 
-- The macros are not held off in test mode, so scan shift and capture read
-  and write them at random, and the pattern generator must take their
-  outputs as unknown. The RTL has no gate for it; fixing it is an RTL
-  change after release 1.0.
-- No scan patterns were generated and no fault coverage was measured.
+- No scan patterns were generated and no fault coverage was measured. The
+  gates that hold the macros, and the port B pass logic, feed only macro
+  pins, which no scan register observes.
 - The hand-off views were not checked against the layout or against flat
   timing by any tool, electromigration was not checked, and the gate-level
   runs with delays leave out timing checks and some wire delays.
+- The kit's density rules were not run; the block is delivered without
+  fill.
 
-The RTL is frozen at commit 583a99c with `LANES` = 8, the count whose trial
-synthesis lay nearest the estimate of 31,000 cells; it is set once in
-`rtl/nyasa_aoc_pkg.sv`. The synthesized netlist has 38,284 cells and
-733,725 um2 without the ABC buffers (9,304 registers), and the fifteen
-macros 1,936,365 um2. At 53% starting utilization and 1.6:1 they give a core
-of 2,839.20 x 1,776.60 um and a die of 2,859.36 x 1,796.76 um (5.138 mm2).
-After routing and both ECO rounds the standard cells take 1,118,634 um2.
+The RTL of release 1.0 is frozen at commit 583a99c with `LANES` = 8; release
+1.1 changes it only through `eco/release_1_1.patch`. The synthesized netlist
+of release 1.0 has 38,284 cells and 733,725 um2 without the ABC buffers
+(9,304 registers), and the fifteen macros 1,936,365 um2. At 53% starting
+utilization and 1.6:1 they give a core of 2,839.20 x 1,776.60 um and a die of
+2,859.36 x 1,796.76 um (5.138 mm2).
+
+## Release 1.0
+
+Release 1.0 was built from commit 63696dd by one `make signoff NUM_CORES=10`
+in a fresh clone with an empty `build/`, and signed off with SIGNOFF PASS:
+setup +0.117 ns, hold +0.033 ns, IR drop 0.44% at 97.3 mW
+(`runs/release_1_0.rst`, per mode in `runs/release_1_0_modes.rst`). A later
+full run with `--record` on the released database, the kit's extra DRC rules
+included, also gave SIGNOFF PASS and wrote `runs/signoff.csv`. Its macros
+were not held off in test mode, its BIST read port B only once on a zero
+background, and its supply pins could not be reached from outside the
+block; release 1.1 mends all three.
 
 ## Tools
 
@@ -113,11 +137,14 @@ KLayout's Python module (for the picture).
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
 | `make bench` | every bench run on the RTL, as sign-off builds it |
-| `make ci` | bench, coverage and mutants, the four-state reset simulation, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | bench, coverage and mutants, the four-state reset simulation, the flow through placement with its checks, `signoff run --early` on the placed database, and the test-mode hold test on the patched RTL (which must fail on release 1.0's) |
 | `make place`, `make report-place` | the flow through detailed placement, and its timing, channel density and picture |
 | `make grt`, `make route`, `make finish` | the flow through global route, detailed route, and the final database and GDS |
-| `make signoff` | the flow to GDS, ECO round 1 on the flow's extraction and round 2 on sign-off's, the full sign-off run with `--release` (`SIGNOFF_MODE=--record` writes `runs/signoff.csv` instead), the project's own checks, and the hand-off views |
-| `make reset-sim`, `make check-layout`, `make gatesim-layout`, `make gatesim-faults`, `make gatesim-timing` | the own checks: four-state reset simulation, layout targets, scan shift and BIST on the routed netlist, BIST with a stuck cell in a macro of each type, and those three runs again with typical-corner routed delays |
+| `make signoff` | release 1.0's flow to GDS and its two ECO rounds, its sign-off as `nyasa_aoc`, the release 1.1 ECO, its sign-off as `nyasa_aoc_test_hold`, both with `--release` (`SIGNOFF_MODE=--record` writes `runs/signoff.csv` instead), the project's own checks on the 1.1 database, and its hand-off views |
+| `make eco-rtl`, `make eco-synth`, `make eco11` | the patched RTL in `build/eco/src`, its synthesis, and the ECO on the release 1.0 database (`ECO11_FROM`) |
+| `make reset-sim`, `make check-layout`, `make gatesim-layout`, `make gatesim-faults`, `make gatesim-timing` | own checks: four-state reset simulation (`RESET_DESIGN`), layout targets, scan shift and BIST on the routed netlist, BIST with a stuck cell in a macro of each type, and those three runs again with typical-corner routed delays |
+| `make test-hold`, `make gatesim-hold`, `make gatesim-b-faults`, `make check-bist-reads` | own checks of release 1.1: macros held through a scan test on the RTL and on the routed netlist, BIST with four port B faults, and the BIST read of every macro timed from `clk` |
+| `make macro-libs` | the two-port macro's Liberty with the B_BIST_CLK arc, which sign-off reads |
 | `make eco` | the ECO round on the routed database, with the flow's extraction or `ECO_SPEF=DIR` |
 | `make views`, `make picture` | the hand-off views in `build/views` (GDS, LEF, netlist, chain file, and SPEF and Liberty for each corner, SDC for each mode); the GDS picture |
 
