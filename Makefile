@@ -284,9 +284,10 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 # Flow through placement, failing on unconstrained endpoints, unmatched
 # constraints, illegal macros and open supplies, then the floorplan targets
-ci-place: check-floorplan
+ci-place: check-floorplan macro-libs
 	for mode in $(MODES); do \
-	  MODE=$$mode RESULTS=$(RESULTS) $(OPENROAD) flow/check_place.tcl || exit 1; \
+	  MODE=$$mode RESULTS=$(RESULTS) SLOW_LIB_FILES="$(SIGNOFF_SLOW_LIBS)" FAST_LIB_FILES="$(SIGNOFF_FAST_LIBS)" \
+	    $(OPENROAD) flow/check_place.tcl || exit 1; \
 	done
 
 # ------------------------------------------------------------------------------
@@ -299,6 +300,11 @@ SIGNOFF = signoff run signoff/nyasa_aoc.toml -D variant=$(FLOW_VARIANT)
 MACRO_LIB_DIR = build/lib
 MACRO_2P      = RM_IHPSG13_2P_256x16_c2_bm_bist
 MACRO_LIBS    = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(MACRO_LIB_DIR)/$(MACRO_2P)_$(corner).lib)
+
+# The corner lists with that view in place of the kit's, for the checks that
+# read the mode SDCs as sign-off does
+SIGNOFF_SLOW_LIBS = $(subst $(SRAM_DIR)/lib/$(MACRO_2P)_slow_1p08V_125C.lib,$(MACRO_LIB_DIR)/$(MACRO_2P)_slow_1p08V_125C.lib,$(SLOW_LIB_FILES))
+SIGNOFF_FAST_LIBS = $(subst $(SRAM_DIR)/lib/$(MACRO_2P)_fast_1p32V_m55C.lib,$(MACRO_LIB_DIR)/$(MACRO_2P)_fast_1p32V_m55C.lib,$(FAST_LIB_FILES))
 
 macro-libs: $(MACRO_LIBS)
 
