@@ -3,7 +3,9 @@ Runs
 
 Each run below was made with ``NUM_CORES=8`` from the project root, except
 the release 1.0 rows, which come from one ``make signoff NUM_CORES=10`` in a
-fresh clone of 63696dd. Records of the runs that decided something are
+fresh clone of 63696dd, the ECO 1.1 rows, made with ``NUM_CORES=10``, and the
+release 1.1 rows, from one ``make signoff NUM_CORES=10`` in a fresh clone of
+2425aec. Records of the runs that decided something are
 listed beside them.
 
 1. Run table
@@ -47,6 +49,8 @@ ECO 1.1, r11d        ECO, own STA   +0.114    0.00      +0.018     n/a       0  
 ECO 1.1, r11e        ECO, own STA   +0.114    0.00      +0.050     n/a       0    n/a            ``release_1_1.rst``
 ECO 1.1, r11e        GDS, sign-off  -2.430    -4.86     +0.030     0         0    1,119,700      ``release_1_1.rst``
 ECO 1.1, r11f        ECO, own STA   +0.114    0.00      +0.050     n/a       0    n/a            ``release_1_1.rst``
+Release 1.1          ECO, own STA   +0.114    0.00      +0.050     n/a       0    n/a            ``release_1_1.rst``
+Release 1.1          GDS, sign-off  +0.114    0.00      +0.030     0         0    1,119,679      ``release_1_1.rst``
 ===================  =============  ========  ========  =========  ========  ===  =============  =========================
 
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.

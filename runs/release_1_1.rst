@@ -147,8 +147,9 @@ rows of ``runs/signoff.csv`` were renewed with them.
 ----------------------------------------------
 
 The r11f database was signed off with ``signoff run
-signoff/nyasa_aoc_test_hold.toml -D variant=r11f -D start=rel10 -j 4``
-(non-release, so with the kit's extra DRC rules), at commit 2425aec.
+signoff/nyasa_aoc_test_hold.toml -D variant=r11f -j 4`` (non-release, so with
+the kit's extra DRC rules), at commit 2425aec, with ``start`` naming the
+release 1.0 database that the ECO started from.
 
 .. table:: Worst slack by mode, r11f (ns)
 
@@ -175,3 +176,64 @@ TopMetal2 closest run 40 um), scan shift and BIST on the routed netlist in
 Icarus and Verilator (BIST 10,542 cycles at the TAP), the stuck-cell BIST,
 the same runs with typical routed delays, the test-mode hold test on the RTL
 and the netlist, the four port B faults, and the BIST read check.
+
+6. Release run
+--------------
+
+Release 1.1 was built by one ``make signoff NUM_CORES=10`` in a fresh clone
+of 2425aec with an empty ``build/``, in 2 hours 34 minutes. ``make`` printed
+no error, as it does when the recipe's status is not 0, and every step below
+passed. The release 1.0 stages gave the same
+``6_final.def`` and ``6_final.v`` as release 1.0's own build, so ``make``
+rebuilds 1.0 exactly, and the ECO gave the same DEF, netlist and chain file
+as the development run r11f, whose GDS KLayout finds identical as a layout.
+
+.. code-block:: text
+
+   SIGNOFF PASS nyasa_aoc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   eco result setup WNS    0.114  hold WNS    0.050  slew     0  cap     0  fanout     0
+   eco_test_hold: result no worse than its input
+   PASS  frozen       7 of 7 items passed, 253 s
+   PASS  equiv        6 of 6 items passed, 145 s
+   PASS  drc          3 of 3 items passed, 942 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=115.82 period_ns=8.333 setup_slack_ns=0.11419 hold_slack_ns=0.030036 ...
+   SIGNOFF PASS nyasa_aoc_test_hold: 31 passed; not applicable: rebuilt, levels, faults
+
+Sign-off's ECO figures were 83 cells added and none removed, resized or
+moved, and 369 nets rerouted, against the goals of at most 100, 0 and 400.
+The own checks then ran on the release database, four at a time, and all
+passed: the reset simulation of the patched RTL, the layout targets, scan
+shift and BIST on the routed netlist in Icarus and Verilator (done at the
+TAP after 10,542 ``clk`` cycles), the stuck-cell BIST, the same runs with
+typical routed delays, the test-mode hold test on the RTL and the netlist,
+the four port B faults (0x300, 0x300, 0x3F7 and 0x304, as the March order
+gives), and the BIST read check. ``make views`` wrote the hand-off views of
+the release database, with the chain file of 1,163 and 1,164 registers and
+the LEF with the twelve supply pins on the north edge.
+
+The release run leaves out the kit's extra DRC rules, as sign-off does for
+a release of this size. They ran in the full non-release sign-off of r11f,
+the identical layout, at 2425aec, which passed every check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7136 s
+           note: density was not checked
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS nyasa_aoc_test_hold: 31 passed; not applicable: rebuilt, levels, faults
+
+7. Not run
+----------
+
+No scan patterns were generated and no fault coverage was measured. The
+hold gates and the port B pass logic feed only macro pins, which no scan
+register observes. The views were not compared with the layout, and no
+chip-level run was made with them. Electromigration and the kit's density
+rules were not checked. The gate-level runs with delays cover the typical
+corner only and do not include the test-mode hold test or the port B faults.
+At RTL the test-mode hold test drives the wrapper inputs, not registers, and
+leaves the new ``bist_pass_b`` input alone. A reset during the second pass
+and a start during it are not tested.

@@ -20,11 +20,14 @@ TopMetal2 grid over all, and the twelve supply pins on the north edge).
 ## Release 1.1
 
 Release 1.1 is release 1.0's layout with one production-test ECO, built from
-commit 2425aec. `make signoff` rebuilds the release 1.0 database from the
-unchanged 1.0 RTL and flow, signs it off as `nyasa_aoc`, applies the ECO
-and signs the result off as `nyasa_aoc_test_hold`, then runs the project's
-own checks on it and writes its hand-off views (`runs/release_1_1.rst`).
-What changed since 1.0:
+commit 2425aec by one `make signoff NUM_CORES=10` in a fresh clone with an
+empty `build/`. The run rebuilt the release 1.0 database from the unchanged
+1.0 RTL and flow (the same DEF and netlist as release 1.0's build) and signed
+it off as `nyasa_aoc`, applied the ECO and signed the result off as
+`nyasa_aoc_test_hold`, both with SIGNOFF PASS, then ran the project's own
+checks on it and wrote its hand-off views (`runs/release_1_1.rst`). Later
+commits change only the CI check `ci-place`, records and documents. What changed since
+1.0:
 
 - While `test_mode` is 1, a gate beside each macro holds every memory enable
   and BIST_EN at 0, so scan shift and capture no longer read and write the
@@ -49,50 +52,57 @@ What changed since 1.0:
 
 ## Targets and results
 
-The table gives each target of the specification against the release 1.1
-database. The figures come from the ECO run r11f on the release 1.0 database
-(commit 1f202a2's script, `runs/release_1_1.rst`), signed off with
-`signoff run signoff/nyasa_aoc_test_hold.toml` at 2425aec, unless another
-run is named. Commits are those of this repository.
+The table gives each target of the specification against the figure that
+release 1.1's run measured on its database, unless another run is named. The
+development run r11f of the same commit's scripts gave the same DEF, netlist
+and chain file, and a GDS that KLayout finds identical, so its figures stand
+for the release database where they are used. Commits are those of this
+repository.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.114 ns in `func` and `bist`; +0.565 ns in `shift` and `capture` (`scan_en` to a lane clock gate) | r11f, 2425aec |
-| Hold, every mode and corner | WNS >= 0 | +0.030 ns at fast in `shift` and `capture`; +0.057 ns in `func` and `bist` | r11f, 2425aec |
-| Recovery, removal, output setup and hold in every mode | WNS >= 0 | met | r11f, 2425aec |
-| Pixel clock, TCK | 20 ns, 50 ns | met | r11f, 2425aec |
-| BIST read of every macro, timed from `clk` in `bist` | clk path, slack >= 0 | met, worst +0.114 ns (bank 8 into its host capture); port B of `u_cmd` +1.893 ns setup, +4.914 ns hold | r11f, `make check-bist-reads` |
+| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.114 ns in `func` and `bist`; +0.565 ns in `shift` and `capture` (`scan_en` to a lane clock gate) | release 1.1, 2425aec |
+| Hold, every mode and corner | WNS >= 0 | +0.030 ns at fast in `shift` and `capture` (`mir_data[10]`); +0.057 ns in `func` and `bist` | release 1.1, 2425aec |
+| Recovery, removal, output setup and hold in every mode | WNS >= 0 | met | release 1.1, 2425aec |
+| Pixel clock, TCK | 20 ns, 50 ns | met | release 1.1, 2425aec |
+| BIST read of every macro, timed from `clk` in `bist` | clk path, slack >= 0 | met, worst +0.114 ns (bank 8 into its host capture); port B of `u_cmd` +1.893 ns setup, +4.914 ns hold | release 1.1, `make check-bist-reads` |
 | Loop latency | <= 150 cycles | 114 cycles | bench `test=workload`, patched RTL |
 | Commit period, back-to-back frames | <= 3,222 cycles at 8 lanes | 3,178 cycles | bench `test=workload`, patched RTL |
-| Cells (specification's estimate) | about 31,000 | 38,205 without ABC buffers in the patched RTL's synthesis; 83 cells added to the layout | r11f, 2425aec |
-| Outline | 1.6:1 from 53%, die 5.00 to 5.15 mm2 | core 2,839.20 x 1,776.60 um, die 5.138 mm2, unchanged | r11f, 2425aec |
-| Macros in test mode | held | every word of the fifteen macros kept through four loads and three captures of random scan data, no BIST_EN change with an enable high; release 1.0 fails both | r11f, `tests/gatesim --only hold`; RTL `tests/test_hold` |
-| Scan chains | 8, within one flop | 8 chains of 1,163 and 1,164 registers, 4 lockup latches; every chain shifts as listed on the routed netlist | r11f, `tests/gatesim` |
-| BIST of all macros | within 50,000 cycles | 10,542 cycles on the routed netlist, every macro passes; a stuck cell in a macro of each type, and four port B faults, each reported at the address that the March order gives | r11f, `tests/gatesim` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | 17 of 17 bench items on the patched RTL; coverage and both mutant bars pass | r11f, 2425aec |
-| Clock-pin slew, port skew | 150 ps; 0.5, 0.6 and 1.5 ns | met | r11f, 2425aec |
-| Slew, capacitance, fanout | Liberty's limits | met at every corner | r11f, 2425aec |
-| Hold buffers | < 10% of cell area | met | r11f, `flow/check_layout.tcl` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | r11f, `flow/check_layout.tcl` |
-| Routing, antennas, LVS, equivalence, frozen | clean; no start cell moved | pass; 0 cells moved, 83 added | r11f, 2425aec |
-| Static IR drop | <= 1.6% at the heavier workload | 0.54% (6.5 mV, VSS; VDD 0.49%) at all-bank BIST, 115.8 mW, fed at the twelve north-edge pins; the BIST workload spends longer on the macros with the second pass (97.3 mW in 1.0) | r11f, 2425aec |
-| Crossings | every crossing a listed scheme | met | r11f, 2425aec |
-| DRC | clean | no marker in the kit's main rules; extra rules: see Status | r11f, 2425aec |
-| Goals, record | die area, bench figures, ECO size; within 2% of `runs/signoff.csv` | see Status | release run |
+| Cells (specification's estimate) | about 31,000 | 38,263 without ABC buffers in the patched RTL's synthesis (47,739 with); 83 cells added to the layout | release 1.1, 2425aec |
+| Outline | 1.6:1 from 53%, die 5.00 to 5.15 mm2 | core 2,839.20 x 1,776.60 um, die 5.138 mm2, unchanged | release 1.1, 2425aec |
+| Macros in test mode | held | every word of the fifteen macros kept through four loads and three captures of random scan data, no BIST_EN change with an enable high; release 1.0 fails both | release 1.1, `tests/gatesim --only hold`; RTL `tests/test_hold` |
+| Scan chains | 8, within one flop | 8 chains of 1,163 and 1,164 registers, 4 lockup latches; every chain shifts as listed on the routed netlist | release 1.1, `tests/gatesim` |
+| BIST of all macros | within 50,000 cycles | 10,542 cycles on the routed netlist, every macro passes; a stuck cell in a macro of each type, and four port B faults, each reported at the address that the March order gives | release 1.1, `tests/gatesim` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | 17 of 17 bench items on the patched RTL; coverage and both mutant bars pass | release 1.1, 2425aec |
+| Clock-pin slew, port skew | 150 ps; 0.5, 0.6 and 1.5 ns | met (sign-off's clock checks, 32 of 32) | release 1.1, 2425aec |
+| Slew, capacitance, fanout | Liberty's limits | met at every corner | release 1.1, 2425aec |
+| Hold buffers | < 10% of cell area | 2.87% | release 1.1, `flow/check_layout.tcl` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | release 1.1, `flow/check_layout.tcl` |
+| Routing, antennas, LVS, equivalence, frozen | clean; no start cell moved | pass; 0 cells moved, removed or resized, 83 added, 369 nets rerouted | release 1.1, 2425aec |
+| Static IR drop | <= 1.6% at the heavier workload | 0.54% (6.5 mV, VSS; VDD 0.49%) at all-bank BIST, 115.8 mW, fed at the twelve north-edge pins; the BIST workload spends longer on the macros with the second pass (97.3 mW in 1.0) | release 1.1, 2425aec |
+| Crossings | every crossing a listed scheme | met | release 1.1, 2425aec |
+| DRC | clean | no marker in the kit's main rules (release run) or its extra rules (full sign-off of the identical layout r11f); density not checked | release 1.1, 2425aec |
+| Goals, record | die area, bench figures, ECO size; within 2% of `runs/signoff.csv` | all seven goals pass; all 17 record items within 2% | release 1.1, 2425aec |
 
 ## Status
 
-Release 1.1 is not yet signed off in a clean-checkout run. Every check of
-`signoff run signoff/nyasa_aoc_test_hold.toml` that has reported on the ECO
-database r11f passed (lock, design, size, structure, frozen, antenna, bench,
-placement, crossings, equivalence, grid, LVS, parasitics, electrical, slack,
-corners, routing, power, coverage, clocks, constrained, exceptions, sdc,
-macros, IR, rtl, gatesim), and so did every own check (`make own-checks`
-and `make check-bist-reads`); the kit's DRC decks and the mutants were still
-running when this was written. The clean-checkout `make signoff
-NUM_CORES=10` of 2425aec, which builds release 1.0 again, signs both levels
-off with `--release` and writes the views, was started; its result goes into
-`runs/release_1_1.rst`.
+Release 1.1 is signed off. In the clean-checkout run of 2425aec,
+`signoff run --release` gave SIGNOFF PASS for `nyasa_aoc_test_hold` on the
+ECO database (31 passed; rebuilt, levels and faults do not apply), with
+every check that applies passing in `func`, `shift`, `capture` and `bist` at
+every corner, and SIGNOFF PASS for `nyasa_aoc` on the rebuilt release 1.0
+database (30 passed). `signoff/pending` is empty, and the bench has no
+pending list. The own checks passed on the same database: the reset simulation, the layout targets, scan
+shift and BIST on the routed netlist without delays and with typical routed
+delays, the stuck-cell and port B fault runs, the test-mode hold test on the
+RTL and the netlist, and the BIST read check. The run took 2 hours 34
+minutes.
+The release run's sign-off leaves out the kit's extra DRC rules, as
+sign-off does for a release of this size, so the full non-release sign-off
+of the identical layout r11f ran them, and passed every check (SIGNOFF
+PASS, 31 passed). Both levels' figures are recorded in `runs/signoff.csv` by
+sign-off's own `--record` runs, and the release run's figures lie within 2%
+of them.
 
 Open, and written down in `doc/integration.rst` section 8:
 
