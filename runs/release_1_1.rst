@@ -214,6 +214,12 @@ gives), and the BIST read check. ``make views`` wrote the hand-off views of
 the release database, with the chain file of 1,163 and 1,164 registers and
 the LEF with the twelve supply pins on the north edge.
 
+The ``nyasa_aoc_test_hold`` rows of ``runs/signoff.csv`` that the release
+run compared with were written on r11e, before the chains were balanced. A
+``--record`` run on r11f, the release layout, wrote them again afterwards;
+the figures moved by less than 0.1%, apart from the hold slack, which went
+from +0.0305 to +0.0300 ns.
+
 The release run leaves out the kit's extra DRC rules, as sign-off does for
 a release of this size. They ran in the full non-release sign-off of r11f,
 the identical layout, at 2425aec, which passed every check:

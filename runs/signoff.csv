@@ -16,16 +16,16 @@ nyasa_aoc,timed_endpoints,123807
 nyasa_aoc,wire_length_um,4.49759e+06
 nyasa_aoc_test_hold,bench_frame_cycles,3178
 nyasa_aoc_test_hold,bench_latency_cycles,114
-nyasa_aoc_test_hold,cell_area_um2,1.11966e+06
+nyasa_aoc_test_hold,cell_area_um2,1.11968e+06
 nyasa_aoc_test_hold,core_area_um2,5.03339e+06
 nyasa_aoc_test_hold,die_area_um2,5.13758e+06
 nyasa_aoc_test_hold,excepted_endpoints,38664
 nyasa_aoc_test_hold,exceptions,28
-nyasa_aoc_test_hold,hold_slack_ns,0.030476
+nyasa_aoc_test_hold,hold_slack_ns,0.030036
 nyasa_aoc_test_hold,max_delays_ns,20.333
 nyasa_aoc_test_hold,period_ns,8.333
-nyasa_aoc_test_hold,power_mw,115.818
-nyasa_aoc_test_hold,setup_slack_ns,0.114186
+nyasa_aoc_test_hold,power_mw,115.815
+nyasa_aoc_test_hold,setup_slack_ns,0.11419
 nyasa_aoc_test_hold,synth_cells,47739
 nyasa_aoc_test_hold,timed_endpoints,118223
-nyasa_aoc_test_hold,wire_length_um,4.51711e+06
+nyasa_aoc_test_hold,wire_length_um,4.51906e+06
