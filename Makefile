@@ -395,7 +395,7 @@ gatesim-b-faults: $(OWN_ODB)
 CHECK_SPEF ?= build/signoff/nyasa_aoc_test_hold/parasitics
 
 check-bist-reads: $(OWN_ODB) macro-libs
-	ODB=$< SPEF_DIR=$(CHECK_SPEF) MODE=bist FLOW_HOME=$(FLOW_HOME) \
+	ODB=$< SPEF_DIR=$(CHECK_SPEF) MODE=bist LIBS="$(SIGNOFF_SLOW_LIBS)" \
 	  openroad -no_splash -no_init -exit flow/check_bist_reads.tcl
 
 own-checks: reset-sim check-layout gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults \

@@ -21,8 +21,8 @@
 # ODB      the routed database
 # SPEF     the slow corner's SPEF, or SPEF_DIR holding slow_1p08V_125C.spef
 #          (sign-off's parasitics folder)
-# LIBS     the slow Liberty files (standard cells and the four SRAM views);
-#          default: the kit's, with the two-port view of make macro-libs
+# LIBS     the slow Liberty files (standard cells and the four SRAM views), as
+#          sign-off reads them (make check-bist-reads passes SIGNOFF_SLOW_LIBS)
 # MODE     bist (the default); SDC defaults to constraints/$MODE.sdc
 # ROOT     the project root the SDC is read from (default: the current folder)
 # REPORT   optional file for a copy of the table
@@ -44,15 +44,7 @@ if {$spef eq ""} {
     set spef [file join $::env(SPEF_DIR) slow_1p08V_125C.spef]
 }
 set libs [env_or LIBS ""]
-if {$libs eq ""} {
-    set libs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-    foreach cell {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
-                  RM_IHPSG13_1P_256x32_c2_bm_bist} {
-        lappend libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
-    }
-    # The two-port view with the B_BIST_CLK arc, as sign-off reads it (make macro-libs)
-    lappend libs build/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
-}
+if {$libs eq ""} { puts "check_bist_reads: set LIBS"; exit 2 }
 
 set lines {}
 proc say {text} { lappend ::lines $text; puts $text }

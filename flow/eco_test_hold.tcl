@@ -312,10 +312,11 @@ split_loads $port_b $collar_port_b {u_cmd.u_collar.*}
 # ------------------------------------------------------------------------------
 # Each new register goes into one of the shortest chains, just ahead of the
 # nearest rising-edge clk register whose chain neighbour before it is one
-# too, away from the synchronizers, so the chains stay within one register. Its scan input comes through a delay cell, because the new
-# register sits on a later clock leaf than the one it follows (0.018 ns of
-# hold without it), and its scan enable from the nearest scan enable net with
-# fewer than eight loads. The chain file of the result is rewritten to match.
+# too, away from the synchronizers, so the chains stay within one register.
+# Its scan input comes through a delay cell, because the new register sits
+# on a later clock leaf than the one it follows (0.018 ns of hold without
+# it), and its scan enable from the nearest scan enable net with fewer than
+# eight loads. The chain file of the result is rewritten to match.
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
 set handle [open $chain_file]
 set chain_lines [split [string trimright [read $handle] "\n"] "\n"]
@@ -361,7 +362,7 @@ proc stitch {register label} {
     set chain -1
     for {set index 0} {$index < [llength $::chain_lines]} {incr index} {
         if {[regexp {^chain (\d+)} [lindex $::chain_lines $index] -> chain]} continue
-        if {$index < 2 || [dict get $counts $chain] > $shortest} continue
+        if {[dict get $counts $chain] > $shortest} continue
         set fields   [chain_register [lindex $::chain_lines $index]]
         set previous [chain_register [lindex $::chain_lines [expr {$index - 1}]]]
         if {![llength $fields] || ![llength $previous]} continue

@@ -243,3 +243,15 @@ corner only and do not include the test-mode hold test or the port B faults.
 At RTL the test-mode hold test drives the wrapper inputs, not registers, and
 leaves the new ``bist_pass_b`` input alone. A reset during the second pass
 and a start during it are not tested.
+
+8. Later tidy
+-------------
+
+After the release, four scripts were tidied without a change of behaviour:
+``check_bist_reads.tcl`` takes its Liberty list from the Makefile's
+``SIGNOFF_SLOW_LIBS`` instead of a copy of it, the ECO script lost a loop
+bound that its header and neighbour tests already covered, and the bench's
+``scan_en`` protocol block moved ahead of the BIST_EN monitor. The ECO run
+again from the tidied script (r11g, ``NUM_CORES=10``) gave the same DEF,
+netlist and chain file as the release, the BIST read check printed the same
+table, and the gate-level hold test passed.

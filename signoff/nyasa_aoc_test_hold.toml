@@ -26,7 +26,6 @@ sources.VDD = [["TopMetal2", 322.08, 1791.76], ["TopMetal2", 772.08, 1791.76], [
 sources.VSS = [["TopMetal2", 246.68, 1791.76], ["TopMetal2", 719.88, 1791.76], ["TopMetal2", 1193.08, 1791.76],
                ["TopMetal2", 1666.28, 1791.76], ["TopMetal2", 2139.48, 1791.76], ["TopMetal2", 2612.68, 1791.76]]
 
-
 # The ECO adds cells to the release 1.0 layout and moves none
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/nyasa_aoc/$start/6_final.odb"

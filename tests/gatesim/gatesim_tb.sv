@@ -857,11 +857,6 @@ module gatesim_tb;
                         | dut.\u_cmd.u_sram .B_BIST_MEN | dut.\u_cmd.u_sram .B_BIST_REN;
   assign pin_enable[15] = pin_enable[14];
 
-  // The pins are sampled at the falling edge of the macro clock, when the
-  // zero-delay netlist has settled, and compared with the previous sample.
-  // A BIST_EN that changed between two samples must have every enable of
-  // its macro low at both.
-  bit   monitoring   = 1'b0;
   // The scan protocol changes scan_en only in an idle scan_clk cycle, here
   // 2 ns after the period starts. The task waits for the next falling edge,
   // stops the clock for the following period and changes scan_en in it, so a
@@ -898,6 +893,11 @@ module gatesim_tb;
     end
   end
 
+  // The pins are sampled at the falling edge of the macro clock, when the
+  // zero-delay netlist has settled, and compared with the previous sample.
+  // A BIST_EN that changed between two samples must have every enable of
+  // its macro low at both.
+  bit   monitoring   = 1'b0;
   bit   in_test_mode = 1'b0;
   int   test_edges   = 0;
   int   bist_en_changes [BIST_PINS];

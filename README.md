@@ -26,7 +26,9 @@ empty `build/`. The run rebuilt the release 1.0 database from the unchanged
 it off as `nyasa_aoc`, applied the ECO and signed the result off as
 `nyasa_aoc_test_hold`, both with SIGNOFF PASS, then ran the project's own
 checks on it and wrote its hand-off views (`runs/release_1_1.rst`). Later
-commits change only the CI check `ci-place`, records and documents. What changed since
+commits change the CI check `ci-place`, records and documents, and tidy
+four scripts without changing what they do (the ECO rerun from them gave the
+same DEF). What changed since
 1.0:
 
 - While `test_mode` is 1, a gate beside each macro holds every memory enable
