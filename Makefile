@@ -24,7 +24,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 MODES    = func bist shift capture
 
 .PHONY: all synth floorplan place cts grt route finish views ci-place check-floorplan \
-        report-place eco eco-rtl eco-synth eco11 macro-libs picture clean-flow bench ci-bench ci-early ci signoff ci-test-hold reset-sim check-layout \
+        report-place eco macro-libs picture clean-flow bench ci-bench ci-early ci signoff ci-test-hold reset-sim check-layout \
         gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults check-bist-reads own-checks FORCE
 
 all: place
@@ -131,11 +131,15 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, parasitics and GDS; the GDS is streamed again
-# whenever the final database changes
+# whenever the final database changes. The supply taps are brought out to the
+# north edge on the filled database, a change of TopMetal2 alone.
 finish: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/supply_taps.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	ODB_IN=$(RESULTS)/6_1_fill.odb ODB_OUT=$(RESULTS)/6_1_fill.odb \
+	  $(OPENROAD) flow/supply_taps.tcl > $(LOGS)/6_1_supply_taps.log
+	$(ORFS) do-6_final.sdc do-6_report
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
@@ -219,64 +223,6 @@ views: $(RESULTS)/6_final.gds $(RESULTS)/spef/typ_1p20V_25C.spef
 	ls -l $(VIEWS)
 
 # ------------------------------------------------------------------------------
-# Release 1.1: production-test ECO on the release 1.0 database
-# ------------------------------------------------------------------------------
-# eco/release_1_1.patch holds the RTL and model changes. It is applied to a
-# copy of rtl/ and model/, which is synthesized on its own for the
-# equivalence check, while the layout is patched by script from the signed-off
-# release 1.0 database.
-ECO11_SRC     = build/eco/src
-ECO11_RTL     = $(ECO11_SRC)/rtl/nyasa_aoc_pkg.sv \
-                $(filter-out $(ECO11_SRC)/rtl/nyasa_aoc_pkg.sv,$(patsubst rtl/%,$(ECO11_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv))))
-ECO11_VARIANT = release_1_1
-ECO11_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO11_VARIANT)
-ECO11_LOGS    = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO11_VARIANT)
-ECO11_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO11_VARIANT)
-ECO11_STAMPS  = $(WORK_HOME)/stamps/$(ECO11_VARIANT)
-
-$(ECO11_STAMPS)/rtl.sum: FORCE
-	$(call stamp,eco/release_1_1.patch $(RTL_FILES) $(wildcard model/*.sv),)
-
-eco-rtl: $(ECO11_SRC)/patched
-
-$(ECO11_SRC)/patched: $(ECO11_STAMPS)/rtl.sum
-	rm -rf $(ECO11_SRC)
-	mkdir -p $(ECO11_SRC)
-	cp -r rtl model $(ECO11_SRC)/
-	patch -d $(ECO11_SRC) -p1 --no-backup-if-mismatch < eco/release_1_1.patch
-	sed -e 's|"rtl/|"$(ECO11_SRC)/rtl/|' -e 's|"model/|"$(ECO11_SRC)/model/|' design.json > build/eco/design.json
-	touch $@
-
-eco-synth: $(ECO11_RESULTS)/1_2_yosys.v
-
-$(ECO11_RESULTS)/1_2_yosys.v: $(ECO11_SRC)/patched $(STAMPS)/synth.sum
-	$(ORFS) FLOW_VARIANT=$(ECO11_VARIANT) RTL_FILES="$(ECO11_RTL)" do-yosys-canonicalize do-yosys
-
-# The patch on the layout starts from the signed-off release 1.0 database and
-# the parasitics of its last ECO round, and keeps the synthesized netlist of
-# the patched RTL beside its result for sign-off. The supply taps are then
-# brought out to the north edge, a change of TopMetal2 alone.
-ECO11_FROM  = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base_eco_eco
-ECO11_FILES = flow/eco_test_hold.tcl flow/eco_supply_taps.tcl flow/layer_rc.tcl
-
-$(ECO11_STAMPS)/eco.sum: FORCE
-	$(call stamp,$(ECO11_FILES),)
-
-eco11: $(ECO11_RESULTS)/6_final.gds
-
-$(ECO11_RESULTS)/6_final.gds: $(ECO11_FROM)/6_final.odb $(ECO11_RESULTS)/1_2_yosys.v $(ECO11_STAMPS)/eco.sum
-	mkdir -p $(ECO11_LOGS) $(ECO11_REPORTS)
-	cp $(ECO11_FROM)/scan_chains.txt $(ECO11_RESULTS)/
-	ECO_INPUT=$(ECO11_FROM)/6_final.odb SPEF_SLOW=$(ECO11_FROM)/6_eco_slow.spef \
-	  SPEF_FAST=$(ECO11_FROM)/6_eco_fast.spef SPEF_TYP=$(ECO11_FROM)/6_eco_typ.spef \
-	  RESULTS_DIR=$(ECO11_RESULTS) REPORTS_DIR=$(ECO11_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
-	  RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
-	  $(OPENROAD) flow/eco_test_hold.tcl > $(ECO11_LOGS)/6_eco.log
-	ODB_IN=$(ECO11_RESULTS)/6_1_fill.odb ODB_OUT=$(ECO11_RESULTS)/6_1_fill.odb \
-	  $(OPENROAD) flow/eco_supply_taps.tcl > $(ECO11_LOGS)/6_eco_supply_taps.log
-	$(ORFS) FLOW_VARIANT=$(ECO11_VARIANT) do-6_report do-gds
-
-# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 check-floorplan: $(RESULTS)/3_place.odb
@@ -324,21 +270,23 @@ ci-bench: macro-libs
 ci-early: $(RESULTS)/3_place.odb macro-libs
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb
 
-# The test-mode hold test passes on the release 1.1 RTL and fails on 1.0's
-ci-test-hold: eco-rtl
-	tests/test_hold/run.sh $(ECO11_SRC)/rtl
-	mkdir -p build/tests
-	if tests/test_hold/run.sh rtl --work build/tests/test_hold_1_0 > build/tests/test_hold_1_0.log 2>&1; then \
-	  echo "FAIL ci-test-hold: the test passes on release 1.0's RTL"; exit 1; fi
-	tail -3 build/tests/test_hold_1_0.log
+# The test-mode hold test passes on the RTL and fails with one hold gate removed
+ci-test-hold: test-hold
+	rm -rf build/tests/test_hold_case
+	mkdir -p build/tests/test_hold_case
+	cp -r rtl build/tests/test_hold_case/
+	patch -d build/tests/test_hold_case -p1 < tests/cases/hold_gate_removed.patch
+	if tests/test_hold/run.sh build/tests/test_hold_case/rtl --work build/tests/test_hold_case/work \
+	     > build/tests/test_hold_case.log 2>&1; then \
+	  echo "FAIL ci-test-hold: the test passes with a hold gate removed"; exit 1; fi
+	tail -3 build/tests/test_hold_case.log
 
 ci: ci-bench reset-sim ci-place ci-early ci-test-hold
 
 # ------------------------------------------------------------------------------
 # The project's own checks of the final layout
 # ------------------------------------------------------------------------------
-# Four-state reset simulation of the RTL (Icarus), of release 1.1 with
-# RESET_DESIGN=build/eco/design.json after make eco-rtl
+# Four-state reset simulation of the RTL (Icarus)
 RESET_DESIGN ?= design.json
 
 reset-sim:
@@ -370,12 +318,9 @@ gatesim-timing: $(OWN_ODB)
 	tests/gatesim/timing.sh --odb $< $(foreach fault,$(GATESIM_FAULTS),--fault $(fault))
 
 # Macros held through a scan test: the RTL with every wrapper input random in
-# test mode, and the netlist with random data through every chain. Both must
-# fail on release 1.0 (TEST_HOLD_RTL=rtl).
-TEST_HOLD_RTL ?= $(ECO11_SRC)/rtl
-
-test-hold: eco-rtl
-	tests/test_hold/run.sh $(TEST_HOLD_RTL)
+# test mode, and the netlist with random data through every chain
+test-hold:
+	tests/test_hold/run.sh rtl
 
 gatesim-hold: $(OWN_ODB)
 	tests/gatesim/run.sh --odb $< --work build/tests/gatesim_hold --only hold --simulator icarus
@@ -392,7 +337,7 @@ gatesim-b-faults: $(OWN_ODB)
 
 # The BIST read of every macro timed in bist as a clk path, at the slow corner
 # with sign-off's extraction of the database
-CHECK_SPEF ?= build/signoff/nyasa_aoc_test_hold/parasitics
+CHECK_SPEF ?= build/signoff/nyasa_aoc/parasitics
 
 check-bist-reads: $(OWN_ODB) macro-libs
 	ODB=$< SPEF_DIR=$(CHECK_SPEF) MODE=bist LIBS="$(SIGNOFF_SLOW_LIBS)" \
@@ -405,16 +350,12 @@ own-checks: reset-sim check-layout gatesim-layout gatesim-faults gatesim-timing 
 # second on sign-off's extraction of the first round's result (run E: the
 # first round met setup by 0.101 ns on its own extraction, and sign-off's
 # read one input path 1.4 ps short). A round that fails its own check leaves
-# the variant before it. The variant left is the release 1.0 database, which
-# is signed off as nyasa_aoc. The release 1.1 ECO is then applied to it and
-# signed off as nyasa_aoc_test_hold, the project's own checks run on the
-# result, four at a time, and its hand-off views are written. The sign-off of
-# release 1.0 runs beside the ECO. A release run compares its
-# figures with runs/signoff.csv, and sign-off writes that record only in a
-# run of its own: SIGNOFF_MODE=--record.
+# the variant before it. The variant left is signed off as nyasa_aoc, its
+# hand-off views are written, and the project's own checks run on it, four
+# at a time. A release run compares its figures with runs/signoff.csv, and
+# sign-off writes that record only in a run of its own: SIGNOFF_MODE=--record.
 VARIANT_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)
 SIGNOFF_MODE   ?= --release
-RELEASE_ODB     = $(ECO11_RESULTS)/6_final.odb
 
 signoff: finish macro-libs
 	variant=$(FLOW_VARIANT); \
@@ -426,15 +367,12 @@ signoff: finish macro-libs
 	if $(MAKE) -o $(VARIANT_RESULTS)/$$variant/6_final.odb -o $(VARIANT_RESULTS)/$$variant/6_final.gds eco \
 	     FLOW_VARIANT=$$variant ECO_SPEF=$$extraction/parasitics; then variant=$${variant}_eco; else \
 	  echo "signoff: ECO round 2 failed, keeping $$variant"; fi; \
-	mkdir -p build/signoff; \
-	signoff run signoff/nyasa_aoc.toml -D variant=$$variant -j $(NUM_CORES) $(SIGNOFF_MODE) \
-	  > build/signoff/nyasa_aoc.log 2>&1 & release_1_0=$$!; \
-	$(MAKE) -o $(VARIANT_RESULTS)/$$variant/6_final.odb eco11 ECO11_FROM=$(VARIANT_RESULTS)/$$variant; eco=$$?; \
-	wait $$release_1_0; status=$$?; cat build/signoff/nyasa_aoc.log; \
-	test $$eco = 0 || { echo "signoff: the release 1.1 ECO failed"; exit 1; }; \
-	signoff run signoff/nyasa_aoc_test_hold.toml -D start=$$variant -j $(NUM_CORES) $(SIGNOFF_MODE) || status=1; \
-	$(MAKE) -j 4 -k own-checks OWN_ODB=$(RELEASE_ODB) OWN_LOGS=$(ECO11_LOGS) RESET_DESIGN=build/eco/design.json || status=1; \
-	$(MAKE) -o $(RELEASE_ODB) -o $(ECO11_RESULTS)/6_final.gds views FLOW_VARIANT=$(ECO11_VARIANT) || status=1; \
+	status=0; \
+	signoff run signoff/nyasa_aoc.toml -D variant=$$variant -j $(NUM_CORES) $(SIGNOFF_MODE) || status=1; \
+	final=$(VARIANT_RESULTS)/$$variant; \
+	$(MAKE) -o $$final/6_final.odb -o $$final/6_final.gds views FLOW_VARIANT=$$variant || status=1; \
+	$(MAKE) -j 4 -k own-checks OWN_ODB=$$final/6_final.odb OWN_LOGS=$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$$variant \
+	  OWN_VARIANT=$$variant || status=1; \
 	exit $$status
 
 clean-flow:

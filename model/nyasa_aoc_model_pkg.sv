@@ -39,8 +39,9 @@ package nyasa_aoc_model_pkg;
   localparam int PIX_RELEASE_EDGES = 2;
   localparam int TCK_RELEASE_EDGES = 2;
 
-  // March C- over 512 addresses, then port B of the command memory
-  localparam int BIST_OPERATIONS   = 10 * 512 + 256;
+  // March C- over 512 addresses twice, the second pass also reading the
+  // command memory through port B, one restart cycle, then port B alone
+  localparam int BIST_OPERATIONS   = 20 * 512 + 256 + 1;
   localparam int BIST_CYCLE_LIMIT  = 50000;
 
   function automatic int bank_of(int actuator);

@@ -15,6 +15,7 @@ module mbist_ctrl (
   output logic                          done,
   output logic                          pass,
   output logic                          bist_en,
+  output logic                          pass_b,
   output nyasa_aoc_pkg::bist_request_t  bist_request,
   output logic [8:0]                    bist_diag_addr,
   output logic [14:0]                   bist_diag_mask
@@ -59,6 +60,8 @@ module mbist_ctrl (
   logic        pass_q;
   logic        clear_q;
   logic        bist_en_q;
+  logic        pass_b_q;
+  logic        restart;
   logic [8:0]  diag_addr_q;
   logic [14:0] diag_mask_q;
 
@@ -89,6 +92,11 @@ module mbist_ctrl (
       at_end = (addr_q == TOP_ADDR);
     end
   end
+
+  // The first cycle of the port B element in the first pass restarts the
+  // March for the port B pass, in which the command memory's reads also go
+  // through port B. That cycle's port B read of address 0 is compared too.
+  assign restart = bist_en_q && (element_q == B_UP_R0) && !pass_b_q;
 
   assign op_write  = (element_q == UP_W0) || (paired && second_q);
   assign op_read_a = (paired && !second_q) || (element_q == UP_R0);
@@ -214,6 +222,25 @@ module mbist_ctrl (
           state_q <= IDLE;
         end
       endcase
+
+      if (restart) begin
+        element_q <= UP_W0;
+        addr_q    <= '0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Port B pass
+  // ===========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_b_q <= 1'b0;
+    end else if (clear_q) begin
+      pass_b_q <= 1'b0;
+    end else if (restart) begin
+      pass_b_q <= 1'b1;
     end
   end
 
@@ -262,6 +289,7 @@ module mbist_ctrl (
   assign done                    = done_q;
   assign pass                    = pass_q;
   assign bist_en                 = bist_en_q;
+  assign pass_b                  = pass_b_q;
   assign bist_request.men        = men_q;
   assign bist_request.wen        = wen_q;
   assign bist_request.ren        = ren_q;

@@ -174,6 +174,7 @@ module nyasa_aoc #(
   logic         bist_done;
   logic         bist_pass;
   logic         bist_en;
+  logic         bist_pass_b;
   logic [8:0]   bist_diag_addr;
   logic [14:0]  bist_diag_mask;
   logic [14:0]  bist_fail;
@@ -210,6 +211,7 @@ module nyasa_aoc #(
     .done           (bist_done),
     .pass           (bist_pass),
     .bist_en        (bist_en),
+    .pass_b         (bist_pass_b),
     .bist_request   (bist_issue),
     .bist_diag_addr (bist_diag_addr),
     .bist_diag_mask (bist_diag_mask)
@@ -430,6 +432,7 @@ module nyasa_aoc #(
   sram_256x16 u_map (
     .clk            (clk_core),
     .rst_n          (west_rst_n),
+    .test_mode      (test_mode),
     .func_hold      (func_hold),
     .men            (map_men),
     .wen            (map_wen),
@@ -449,6 +452,7 @@ module nyasa_aoc #(
   sram_256x32 u_ref (
     .clk            (clk_core),
     .rst_n          (west_rst_n),
+    .test_mode      (test_mode),
     .func_hold      (func_hold),
     .men            (ref_men),
     .wen            (ref_wen),
@@ -928,6 +932,7 @@ module nyasa_aoc #(
     .clk            (clk_core),
     .rst_n          (output_rst_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .func_hold      (func_hold),
     .men            (cmd_men),
     .wen            (1'b1),
@@ -942,6 +947,7 @@ module nyasa_aoc #(
     .b_addr         (b_addr),
     .b_dout         (b_dout),
     .bist_en        (bist_en),
+    .bist_pass_b    (bist_pass_b),
     .bist_request   (bist_south),
     .bist_compare   (bist_south_compare),
     .bist_diag_mask (bist_diag_mask[14]),

@@ -6,6 +6,7 @@ module sram_512x64 (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
+  input  logic                          test_mode,
   input  logic                          func_hold,
   input  logic                          men,
   input  logic                          wen,
@@ -49,12 +50,20 @@ module sram_512x64 (
   // ==========================================================================
   logic [63:0] macro_dout;
   logic        bist_read;
+  logic        macro_a_men;
+  logic        macro_bist_men;
+  logic        macro_bist_en;
 
-  assign bist_read = bist_request.men && bist_request.ren;
+  // Scan loads every enable at random, so test mode holds them low and
+  // BIST_EN at 0
+  assign bist_read      = bist_request.men && bist_request.ren;
+  assign macro_a_men    = macro_men && !test_mode;
+  assign macro_bist_men = bist_request.men && !test_mode;
+  assign macro_bist_en  = bist_en && !test_mode;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
     .A_CLK       (clk),
-    .A_MEN       (macro_men),
+    .A_MEN       (macro_a_men),
     .A_WEN       (wen),
     .A_REN       (ren),
     .A_ADDR      (addr),
@@ -63,8 +72,8 @@ module sram_512x64 (
     .A_DOUT      (macro_dout),
     .A_BM        (bm),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_request.men),
+    .A_BIST_EN   (macro_bist_en),
+    .A_BIST_MEN  (macro_bist_men),
     .A_BIST_WEN  (bist_request.wen),
     .A_BIST_REN  (bist_request.ren),
     .A_BIST_ADDR (bist_request.addr),
@@ -154,8 +163,8 @@ module sram_512x64 (
   bist_enable_check u_enable_check (
     .clk     (clk),
     .rst_n   (rst_n),
-    .bist_en (bist_en),
-    .enable  (macro_men || bist_request.men)
+    .bist_en (macro_bist_en),
+    .enable  (macro_a_men || macro_bist_men)
   );
 
 endmodule

@@ -23,7 +23,8 @@ gds   = "build/flow/results/ihp-sg13g2/nyasa_aoc/$variant/6_final.gds"
 [power]
 workload = "test=$workload"
 mode     = "$power_mode"
-sources.VDD = [["TopMetal2", 246.68, 1704.16], ["TopMetal2", 719.88, 1704.16], ["TopMetal2", 1193.08, 1704.16],
-               ["TopMetal2", 1666.28, 1704.16], ["TopMetal2", 2139.48, 1704.16], ["TopMetal2", 2612.68, 1704.16]]
-sources.VSS = [["TopMetal2", 246.68, 1754.16], ["TopMetal2", 719.88, 1754.16], ["TopMetal2", 1193.08, 1754.16],
-               ["TopMetal2", 1666.28, 1754.16], ["TopMetal2", 2139.48, 1754.16], ["TopMetal2", 2612.68, 1754.16]]
+# Supply points at the centres of the north-edge pins
+sources.VDD = [["TopMetal2", 322.08, 1791.76], ["TopMetal2", 772.08, 1791.76], ["TopMetal2", 1272.08, 1791.76],
+               ["TopMetal2", 1722.08, 1791.76], ["TopMetal2", 2222.08, 1791.76], ["TopMetal2", 2672.08, 1791.76]]
+sources.VSS = [["TopMetal2", 246.68, 1791.76], ["TopMetal2", 719.88, 1791.76], ["TopMetal2", 1193.08, 1791.76],
+               ["TopMetal2", 1666.28, 1791.76], ["TopMetal2", 2139.48, 1791.76], ["TopMetal2", 2612.68, 1791.76]]

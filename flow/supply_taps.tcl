@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_supply_taps.tcl  Supply taps brought out to the north edge
+# supply_taps.tcl  Supply taps brought out to the north edge
 # ==============================================================================
 
 read_db $::env(ODB_IN)
@@ -16,7 +16,7 @@ proc um {value} {
 }
 
 proc fail {message} {
-    error "eco_supply_taps: $message"
+    error "supply_taps: $message"
 }
 
 # ------------------------------------------------------------------------------
@@ -182,7 +182,7 @@ foreach net_name {VDD VSS} stubs [list $vdd_stubs $vss_stubs] bottom [list [$str
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $tm2 $left [expr {$north - $pin_height}] $right $north
         $pin setPlacementStatus FIRM
-        puts [format "eco_supply_taps: %s pin %s %s to %s %s, centre %s %s" $net_name \
+        puts [format "supply_taps: %s pin %s %s to %s %s, centre %s %s" $net_name \
             [um $left] [um [expr {$north - $pin_height}]] [um $right] [um $north] \
             [um $center] [um [expr {$north - $pin_height / 2}]]]
     }
@@ -247,4 +247,4 @@ foreach net_name {VDD VSS} {
 }
 
 write_db $::env(ODB_OUT)
-puts "eco_supply_taps: [expr {2 * $taps}] stubs, [llength $openings] openings in the VSS strap, written to $::env(ODB_OUT)"
+puts "supply_taps: [expr {2 * $taps}] stubs, [llength $openings] openings in the VSS strap, written to $::env(ODB_OUT)"
