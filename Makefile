@@ -43,10 +43,10 @@ FLOORPLAN_VARS  = CORNERS SLOW_LIB_FILES FAST_LIB_FILES REMOVE_ABC_BUFFERS \
                   MACRO_PLACE_HALO PLACE_PINS_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 PLACE_FILES     = flow/scan_stitch.tcl flow/post_place.tcl
 PLACE_VARS      = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAIN_COUNT CAP_MARGIN SLEW_MARGIN
-CTS_FILES       = flow/post_cts.tcl flow/read_skew.tcl flow/clock_tree.tcl flow/clock_leaves.tcl flow/clock_fixes.tcl \
+CTS_FILES       = flow/post_cts.tcl flow/read_skew.tcl flow/clock_tree.tcl flow/clock_leaves.tcl flow/clock_sizing.tcl flow/clock_fixes.tcl \
                   flow/scan_clock_balance.tcl
 CTS_VARS        = CTS_ARGS PRE_CTS_TCL CLOCK_WIRE_LAYER SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN READ_SKEW_CELL \
-                  SETUP_SLACK_MARGIN TNS_END_PERCENT
+                  SETUP_SLACK_MARGIN TNS_END_PERCENT CLOCK_SIZING_LEVELS CLOCK_LEAF_SLEW
 GRT_FILES       = $(wildcard flow/pre_grt.tcl flow/post_grt.tcl)
 GRT_VARS        = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL CAP_MARGIN SLEW_MARGIN
 ROUTE_FILES     =

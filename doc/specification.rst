@@ -256,10 +256,15 @@ the macro pins, around each change of BIST_EN.
 The clocks are asynchronous to each other. Each domain clock passes a
 ``clock_mux`` wrapper that selects ``scan_clk`` when ``test_mode`` is 1.
 Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1`` with the
-test enable on ``scan_en``. They gate the accumulator entries of each lane,
-the slope-queue entries, the control, shift and gain registers of the
-register file, the engine and host read-capture registers of each bank, and
-the port B capture register of the command memory.
+test enable on ``scan_en``. They gate the accumulator entries of each lane
+and its multiplier path (operands, partial products and product), the
+slope-queue entries, the skid queue and read stage of the index unit, the
+host read data of each channel, the control, shift and gain registers and
+the write and read data registers of the AHB slave, the engine and host
+read-capture registers of each bank, the port B capture register of the
+command memory, and the result registers of every BIST collar. Each gate
+also opens while its domain's reset is asserted, so that reset values load
+even where a simulator sees no falling edge on the reset.
 
 .. table:: Clock domains
 
@@ -322,9 +327,12 @@ tests and the reset simulation.
 --------------
 
 The ``clk`` tree starts at ``u_clk_mux`` near the south pin and is built by
-the flow's tree builder with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
-``sg13g2_buf_16``, a buffer spacing of 600 um and clusters of at most 8 sinks
-within 40 um. The macro pins and the clock gates form their own tree,
+the flow's tree builder with ``sg13g2_buf_16`` at every level, a buffer
+spacing of 600 um, clusters of at most 8 sinks within 60 um and no dummy
+loads. Once it is built, every buffer that drives only clock pins, and then
+every buffer that drives only those, is sized down to the smallest of
+``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose output slew stays within
+110 ps at the slow corner on the placement estimate. The macro pins and the clock gates form their own tree,
 clustered four at a time within 250 um, and are brought level with the
 register tree by the builder. After the tree is built, every leaf net whose
 registers lie on both sides of a gap over 80 um is split, and each leaf
@@ -503,6 +511,78 @@ linear in current, so the limit of 2% at 1.25 times the heavier load is
 1.6% at that load's own power. The sign-off power workload is therefore the
 heavier of the two bench runs as measured, and the power of both is
 reported.
+
+9.3 Power by workload
+---------------------
+
+The table below gives the power of release 1.1 on its final database, from
+the sign-off power check at the typical corner with extracted parasitics, for
+the reconstruction workload in ``func`` and the all-bank BIST in ``bist``
+(``runs/power_baseline.rst``).
+
+.. table:: Release 1.1 power by part (mW)
+
+   ============== ============== ===========
+   Part           Reconstruction BIST
+   ============== ============== ===========
+   Clock network  33.13          34.07
+   Sequential     25.21          20.28
+   Combinational  6.93           0.54
+   Macros         17.11          60.92
+   Total          82.38          115.82
+   ============== ============== ===========
+
+Reconstruction runs without pause in the scanner, so its power is the one
+that the chip's budget sees. Of its 82.4 mW, 22.4 mW is internal power of the
+clock buffers and 10.7 mW the switching of the clock nets. The tree has 2,349
+buffers, all ``sg13g2_buf_16``, and 581 dummy loads, and 1,832 of those
+buffers drive clock pins only, five or six each. A ``sg13g2_buf_16`` input
+is 17 fF, as large as the six clock pins that it drives, so most of the
+clock power is spent at the leaves. An ungated flip-flop whose data do not
+change still draws about 5.2 uW at 120 MHz, and 1,571 of the 8,495 flip-flops
+without an enable are in that state for the whole workload. The bank macros
+draw 16.7 mW, and their enables are already high only on the cycles that
+read or write (A_MEN high 8.8% of the time).
+
+9.4 Power measures
+------------------
+
+Release 1.2 lowers the reconstruction power with the function, the ports,
+the abstract and every other target of this specification unchanged. The
+measures are listed below in the order of their expected saving, each
+estimated from the figures of section 9.3. They are judged by a power
+estimate of the database after clock-tree synthesis with the workload's
+activity, before routing.
+
+.. table:: Power measures of release 1.2
+
+   ===== ================================================ ============ =====================================
+   Item  Measure                                          Estimate     Cost
+   ===== ================================================ ============ =====================================
+   1     Leaf clock buffers sized to their loads, from    -15 to -20   Leaf delay up to 0.1 ns, balanced by
+         ``sg13g2_buf_2`` up, within 110 ps of output     mW           the smaller load upstream. About
+         slew at the slow corner; no dummy loads                       60,000 um2 less cell area.
+   2     One clock gate per lane on the multiplier        -3 mW        Eight gates. In capture the gated
+         operands, partial products and product (128                   registers load only where the scan
+         registers), enabled while any of the three                    data set a valid bit.
+         stages holds a valid step
+   3     Clock gates on register groups that already      -1.5 mW      Five gates per channel, index and
+         load only on an enable: the index skid queue                  AHB group; one per collar.
+         and read stage, the channel read data, the AHB
+         write and read data, the collar failure
+         registers
+   4     Downsizing of cells with setup slack after       under 0.5    Hold and slew of every mode must be
+         routing, in the ECO round                        mW           kept; judged by sign-off timing
+   ===== ================================================ ============ =====================================
+
+The lanes hold a valid step 40% of the workload (``bcast_valid_q``), so item
+2 stops their multiplier registers for the other 60%. These registers feed
+only the multiplier, the product adder and the accumulator adder, whose sum
+is written to an entry only when ``prod_valid_q`` is 1, so their contents on
+other cycles are never used. The macro enables need no change. The BIST
+request stages and the engine (about 190 flip-flops, 1 mW) are not gated,
+because their pipeline must keep running after the last request until every
+compare has left it, and no existing level marks that.
 
 10 Timing budgets
 =================

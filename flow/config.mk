@@ -93,10 +93,15 @@ export SCAN_CHAIN_FILE        = $(RESULTS_DIR)/scan_chains.txt
 # ------------------------------------------------------------------------------
 # CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE (specification 6.4)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 600 \
-                  -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
                   -macro_clustering_size 4 -macro_clustering_max_diameter 250 \
                   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-                  -balance_levels -obstruction_aware
+                  -dont_use_dummy_load -obstruction_aware
+# Leaf buffers and the level above them are sized down to their loads once
+# the tree is built (flow/clock_sizing.tcl), within this output slew at the
+# slow corner on the placement estimate
+export CLOCK_SIZING_LEVELS = 2
+export CLOCK_LEAF_SLEW     = 0.110
 export PRE_CTS_TCL            = flow/clock_tree.tcl
 export CLOCK_WIRE_LAYER       = Metal4
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/clock_leaves.tcl
+source flow/clock_sizing.tcl
 source flow/read_skew.tcl
 
 # The port delays count from the register nearest the mean clock arrival,
