@@ -512,3 +512,98 @@ the ECO's routed database.
      - low
      - Listed as open in the integration notes.
      - None.
+
+4 Release 1.2 power measures
+============================
+
+The measures of specification section 9.4 were reviewed from the
+requirements and the specification alone, before the RTL was changed, and
+findings R1 to R9 come from that review. The table lists each with its fix
+and the test or run that covers it.
+
+.. list-table:: Findings on the power measures planned for 1.2
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lane gate enabled only by the valid bits that the three stages
+       already hold is closed at the edge that loads the first step after
+       a gap, so that step multiplies the previous operands. One frame with
+       a single lenslet then gives command 0 instead of 100.
+     - high
+     - The enable is the valid at the operand registers' input
+       (``bcast_valid_q``), the operand valid (``select_valid_q``) and the
+       partial-product valid (``mul_valid_q``), each the valid at the D
+       input of one gated stage. Section 9.4 names them.
+     - The lockstep test against 1.1 (``tests/lockstep``) with gaps in the
+       step stream, and the testbench's ``frames`` and ``paced`` runs on
+       RTL and netlists.
+   * - R2
+     - ``sg13g2_slgcp_1`` and ``sg13g2_dlygate4sd3_1`` driving a
+       ``sg13g2_buf_16`` input and some wire reach 150 ps of slew at the
+       slow corner.
+     - medium
+     - The buffers that a gate or delay cell drives are leaves or the level
+       above them in most branches, and are sized down with them. The slew
+       at every clock-tree pin is measured on the final layout.
+     - Clock-pin slew in ``flow/check_layout.tcl`` and the clock report of
+       the release run.
+   * - R3
+     - A gate whose enable is narrower than the register's load condition
+       loses loads, for example a collar clear after a diagnostic run.
+     - medium
+     - Each gate's enable is the register's 1.1 load condition or wider:
+       the collar takes ``clear`` or ``compare.check``, the skid queue a
+       push or a pop, the read stage its load, the channel read data any
+       loaded flag, the AHB data registers their two states.
+     - The lockstep test with diagnostic and normal BIST runs back to back,
+       and the testbench's ``bist`` run.
+   * - R4
+     - A placement estimate with activity from the 1.1 run cannot see the
+       new gated nets or the wire capacitance that routing adds.
+     - medium
+     - The estimate after clock-tree synthesis simulates the workload on
+       that stage's own netlist (``flow/power_estimate.sh``). The targets
+       are judged by sign-off's power check on the final routed database,
+       in both workloads, as the baseline was.
+     - ``runs/release_1_2.rst``.
+   * - R5
+     - Smaller clock buffers shrink the cell area against which the hold
+       buffers are limited to 10%.
+     - low
+     - The hold-buffer share is measured on the 1.2 layout.
+     - ``flow/check_layout.tcl`` in ``make signoff``.
+   * - R6
+     - The hand-off Liberty arcs include the clock insertion delay, which
+       the resized leaves and a gated ``hrdata`` register change.
+     - low
+     - Pins and LEF stay as 1.1's. The Liberty view is written again and
+       compared with flat timing, and the port budgets are sign-off's.
+     - ``flow/check_lef.py`` against 1.1's LEF, ``flow/compare_views.tcl``,
+       and sign-off's port checks.
+   * - R7
+     - The new test enables load ``scan_en``, whose bound in shift and
+       capture left 0.57 ns in 1.1.
+     - low
+     - Timed again with every new gate as an endpoint. The interface's
+       gate count follows the netlist.
+     - Sign-off timing in shift and capture, and the scan shift
+       simulation through every chain.
+   * - R8
+     - A hold condition kept behind a gate leaves a hold mux whose select
+       fault is not observable in capture.
+     - low
+     - Gated registers take D without a condition where the load
+       condition is the enable. The skid queue's second entry and the
+       collar keep a condition, so those muxes remain.
+     - None. There is no fault simulation of the netlist.
+   * - R9
+     - The register count of the lane measure is ambiguous.
+     - low
+     - 128 registers per lane, 1,024 in all.
+     - Section 9.4.

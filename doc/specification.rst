@@ -559,13 +559,14 @@ activity, before routing.
    ===== ================================================ ============ =====================================
    Item  Measure                                          Estimate     Cost
    ===== ================================================ ============ =====================================
-   1     Leaf clock buffers sized to their loads, from    -15 to -20   Leaf delay up to 0.1 ns, balanced by
-         ``sg13g2_buf_2`` up, within 110 ps of output     mW           the smaller load upstream. About
-         slew at the slow corner; no dummy loads                       60,000 um2 less cell area.
+   1     Leaf clock buffers and the level above them      -15 to -20   Leaf delay up to 0.1 ns, balanced by
+         sized to their loads, from ``sg13g2_buf_2`` up,  mW           the smaller load upstream. About
+         within 110 ps of output slew at the slow                      60,000 um2 less cell area.
+         corner; no dummy loads
    2     One clock gate per lane on the multiplier        -3 mW        Eight gates. In capture the gated
          operands, partial products and product (128                   registers load only where the scan
-         registers), enabled while any of the three                    data set a valid bit.
-         stages holds a valid step
+         registers per lane, 1,024 in all), enabled by                 data set a valid bit.
+         the valid at the input of each gated stage
    3     Clock gates on register groups that already      -1.5 mW      Five gates per channel, index and
          load only on an enable: the index skid queue                  AHB group; one per collar.
          and read stage, the channel read data, the AHB
@@ -576,7 +577,10 @@ activity, before routing.
    ===== ================================================ ============ =====================================
 
 The lanes hold a valid step 40% of the workload (``bcast_valid_q``), so item
-2 stops their multiplier registers for the other 60%. These registers feed
+2 stops their multiplier registers for the other 60%. The gate opens on
+``bcast_valid_q``, ``select_valid_q`` or ``mul_valid_q``, the valid bits at
+the inputs of the operand, partial-product and product registers, so the
+first step after a gap is loaded at its own edge. These registers feed
 only the multiplier, the product adder and the accumulator adder, whose sum
 is written to an entry only when ``prod_valid_q`` is 1, so their contents on
 other cycles are never used. The macro enables need no change. The BIST
