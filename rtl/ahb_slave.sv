@@ -253,10 +253,22 @@ module ahb_slave #(
   // from time zero in simulation even before any reset edge has been seen.
   assign hreadyout = !stall_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The data registers load once a transfer, so each has a gate of its own.
+  // The gates also open in reset, so that the reset values are loaded even
+  // where a simulator sees no falling edge on rst_n.
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (state_q == STATE_WRITE_DATA || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       wdata_q <= '0;
-    end else if (state_q == STATE_WRITE_DATA) begin
+    end else begin
       wdata_q <= hwdata;
     end
   end
@@ -423,13 +435,21 @@ module ahb_slave #(
 
   // Read data register, so that hrdata comes straight from a flop
   logic [31:0] rdata_q;
+  logic        rdata_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (state_q == STATE_READ_REGISTER || state_q == STATE_READ_MEMORY || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= '0;
     end else if (state_q == STATE_READ_REGISTER) begin
       rdata_q <= reg_rdata;
-    end else if (state_q == STATE_READ_MEMORY) begin
+    end else begin
       rdata_q <= mem_rdata;
     end
   end

@@ -5,6 +5,7 @@
 module bank_channel (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [5:0]                    bank_go,
   input  logic                          host_write,
   input  logic                          host_half,
@@ -59,10 +60,21 @@ module bank_channel (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also opens in reset, so that the reset value is loaded even
+  // where a simulator sees no falling edge on rst_n.
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      ((|host_loaded) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= '0;
-    end else if (|host_loaded) begin
+    end else begin
       rdata_q <= read_word;
     end
   end

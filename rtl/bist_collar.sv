@@ -7,6 +7,7 @@ module bist_collar #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          clear,
   input  nyasa_aoc_pkg::bist_compare_t  compare,
   input  logic                          diag_mask,
@@ -30,7 +31,19 @@ module bist_collar #(
   assign data_seen  = compare.port_b ? data_b : data_a;
   assign mismatch   = data_seen != {WIDTH{expect_bit}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The result holds outside a BIST run. The gate also opens in reset, so
+  // that the reset values are loaded even where a simulator sees no falling
+  // edge on rst_n.
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (clear || compare.check || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail      <= 1'b0;
       fail_addr <= '0;

@@ -5,6 +5,7 @@
 module index_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        func_hold,
   input  logic        link_valid,
   input  logic [7:0]  link_index,
@@ -134,13 +135,32 @@ module index_unit (
     end
   end
 
+  // The skid entries change only on a push or a pop, which come only while
+  // the host holds the read stage. The gate also opens in reset, so that the
+  // reset values are loaded even where a simulator sees no falling edge on
+  // rst_n.
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_push || skid_pop || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_count_q <= '0;
-      skid_q[0]    <= '0;
-      skid_q[1]    <= '0;
     end else begin
       skid_count_q <= skid_count_next;
+    end
+  end
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_q[0] <= '0;
+      skid_q[1] <= '0;
+    end else begin
       if (skid_pop) begin
         skid_q[0] <= (skid_push && skid_count_q == 2'd1) ? link_lookup : skid_q[1];
         if (skid_push) begin
@@ -174,17 +194,30 @@ module index_unit (
   assign read_issue = read_valid_q && read_q.in_grid && !host_takes;
   assign read_free  = !read_valid_q || !(read_q.in_grid && host_takes);
 
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      ((read_free && read_load && !func_hold) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
-      read_q       <= '0;
     end else if (func_hold) begin
       read_valid_q <= 1'b0;
     end else if (read_free) begin
       read_valid_q <= read_load;
-      if (read_load) begin
-        read_q <= read_source;
-      end
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= '0;
+    end else begin
+      read_q <= read_source;
     end
   end
 

@@ -97,15 +97,11 @@ module mac_lane #(
       select_drain_q <= 1'b0;
       select_entry_q <= '0;
       select_first_q <= 1'b0;
-      select_coef_q  <= '0;
-      select_slope_q <= '0;
     end else begin
       select_valid_q <= bcast_valid_q && !func_hold;
       select_drain_q <= bcast_drain_q && !func_hold;
       select_entry_q <= bcast_entry;
       select_first_q <= bcast_first_q;
-      select_coef_q  <= coef_word[16*bcast_k_q +: 16];
-      select_slope_q <= bcast_slope_q;
     end
   end
 
@@ -120,6 +116,34 @@ module mac_lane #(
   logic        mul_first_q;
   logic [31:0] mul_sum_q;
   logic [31:0] mul_carry_q;
+
+  // The operands, the partial products and the product feed only the
+  // multiplier and the two adders, and an entry takes the sum only when
+  // prod_valid_q is 1, so these registers hold while no stage of the path
+  // has a valid step. The gate also opens in reset, so that the reset values
+  // are loaded even where a simulator sees no falling edge on rst_n.
+  logic multiply_enable;
+  logic multiply_clk;
+
+  assign multiply_enable = bcast_valid_q || select_valid_q || mul_valid_q || !rst_n;
+
+  clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply_enable),
+    .test_enable (scan_en),
+    .gclk        (multiply_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge multiply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_coef_q  <= '0;
+      select_slope_q <= '0;
+    end else begin
+      select_coef_q  <= coef_word[16*bcast_k_q +: 16];
+      select_slope_q <= bcast_slope_q;
+    end
+  end
 
   booth_csa #(
     .A_WIDTH (16),
@@ -140,13 +164,20 @@ module mac_lane #(
       mul_drain_q <= 1'b0;
       mul_entry_q <= '0;
       mul_first_q <= 1'b0;
-      mul_sum_q   <= '0;
-      mul_carry_q <= '0;
     end else begin
       mul_valid_q <= select_valid_q && !func_hold;
       mul_drain_q <= select_drain_q && !func_hold;
       mul_entry_q <= select_entry_q;
       mul_first_q <= select_first_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge multiply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mul_sum_q   <= '0;
+      mul_carry_q <= '0;
+    end else begin
       mul_sum_q   <= csa_sum;
       mul_carry_q <= csa_carry;
     end
@@ -190,14 +221,21 @@ module mac_lane #(
       prod_valid_q <= 1'b0;
       prod_drain_q <= 1'b0;
       prod_entry_q <= '0;
-      product_q    <= '0;
       operand_q    <= '0;
     end else begin
       prod_valid_q <= mul_valid_q && !func_hold;
       prod_drain_q <= mul_drain_q && !func_hold;
       prod_entry_q <= mul_entry_q;
-      product_q    <= product;
       operand_q    <= mul_first_q ? 40'h0 : entry_read;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge multiply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_q <= '0;
+    end else begin
+      product_q <= product;
     end
   end
 

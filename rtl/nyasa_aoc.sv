@@ -398,6 +398,7 @@ module nyasa_aoc #(
   index_unit u_index (
     .clk                   (clk_core),
     .rst_n                 (west_rst_n),
+    .scan_en               (scan_en),
     .func_hold             (func_hold),
     .link_valid            (link_valid),
     .link_index            (link_index),
@@ -432,6 +433,7 @@ module nyasa_aoc #(
   sram_256x16 u_map (
     .clk            (clk_core),
     .rst_n          (west_rst_n),
+    .scan_en        (scan_en),
     .test_mode      (test_mode),
     .func_hold      (func_hold),
     .men            (map_men),
@@ -452,6 +454,7 @@ module nyasa_aoc #(
   sram_256x32 u_ref (
     .clk            (clk_core),
     .rst_n          (west_rst_n),
+    .scan_en        (scan_en),
     .test_mode      (test_mode),
     .func_hold      (func_hold),
     .men            (ref_men),
@@ -583,6 +586,7 @@ module nyasa_aoc #(
     bank_channel u_stages (
       .clk            (clk_core),
       .rst_n          (bank_rst_n[6*channel]),
+      .scan_en        (scan_en),
       .bank_go        (bank_go[6*channel +: 6]),
       .host_write     (host_write),
       .host_half      (host_half),

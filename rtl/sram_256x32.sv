@@ -5,6 +5,7 @@
 module sram_256x32 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          test_mode,
   input  logic                          func_hold,
   input  logic                          men,
@@ -95,6 +96,7 @@ module sram_256x32 (
   ) u_collar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (bist_request.clear),
     .compare   (bist_compare),
     .diag_mask (bist_diag_mask),

@@ -164,6 +164,7 @@ module sram_2p_256x16 (
   ) u_collar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (bist_request.clear),
     .compare   (collar_compare),
     .diag_mask (bist_diag_mask),

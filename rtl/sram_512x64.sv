@@ -148,6 +148,7 @@ module sram_512x64 (
   ) u_collar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (bist_request.clear),
     .compare   (bist_compare),
     .diag_mask (bist_diag_mask),
