@@ -25,7 +25,8 @@ MODES    = func bist shift capture
 
 .PHONY: all synth floorplan place cts grt route finish views ci-place check-floorplan \
         report-place eco macro-libs picture clean-flow bench ci-bench ci-early ci signoff ci-test-hold reset-sim check-layout \
-        gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults check-bist-reads own-checks FORCE
+        gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults check-bist-reads own-checks \
+        check-em check-em-case power-workload power-targets power-targets-case FORCE
 
 all: place
 
@@ -160,8 +161,10 @@ ECO_LOGS    = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_FROM   ?= $(RESULTS)/6_final.odb
 ECO_SPEF   ?= $(RESULTS)/spef
 ECO_FILES   = flow/eco.tcl flow/clock_fixes.tcl flow/eco_scan.tcl flow/eco_ports.tcl flow/eco_drivers.tcl flow/layer_rc.tcl
-ECO_VARS    = ECO_FROM ECO_SPEF HOLD_SLACK_MARGIN ECO_REPAIR_DESIGN ECO_PORT_BUFFER
+ECO_VARS    = ECO_FROM ECO_SPEF HOLD_SLACK_MARGIN ECO_REPAIR_DESIGN ECO_PORT_BUFFER ECO_RECOVER_POWER ECO_RECOVER_MARGIN
 ECO_REPAIR_DESIGN ?= 0
+ECO_RECOVER_POWER  ?= 0
+ECO_RECOVER_MARGIN ?= 0.2
 ECO_PORT_BUFFER   ?= sg13g2_buf_2
 # The platform's list of cells kept out of repair
 ECO_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
@@ -187,7 +190,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_FROM) $(ECO_SPEF)/typ_1p20V_25C.spef $(STAMPS)
 	  SPEF_TYP=$(ECO_SPEF)/typ_1p20V_25C.spef \
 	  RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
-	  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) DONT_USE_CELLS="$(ECO_DONT_USE)" $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/6_eco.log
+	  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	  ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/6_eco.log
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Picture of the final GDS for the README (runs/layout.png)
@@ -343,8 +347,41 @@ check-bist-reads: $(OWN_ODB) macro-libs
 	ODB=$< SPEF_DIR=$(CHECK_SPEF) MODE=bist LIBS="$(SIGNOFF_SLOW_LIBS)" \
 	  openroad -no_splash -no_init -exit flow/check_bist_reads.tcl
 
+# DC electromigration of the supply grid, on the currents of sign-off's IR
+# check, and the same check on those currents scaled by 1000, which must fail
+EM_RUN   ?= build/signoff/nyasa_aoc
+TECH_LEF  = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
+
+check-em:
+	python3 flow/check_em.py $(EM_RUN) --tech-lef $(TECH_LEF)
+
+check-em-case:
+	rm -rf build/tests/em_x1000
+	python3 tests/cases/em_currents_x1000.py $(EM_RUN) build/tests/em_x1000
+	if python3 flow/check_em.py build/tests/em_x1000 --tech-lef $(TECH_LEF) --work build/em/$(notdir $(EM_RUN)) \
+	    > build/tests/em_x1000.log 2>&1; then \
+	  echo "FAIL check-em-case: the check passes on currents scaled by 1000"; exit 1; fi
+	grep "^TopMetal2 .* FAIL$$" build/tests/em_x1000.log
+
+# Reconstruction power of the final database (sign-off's power check with the
+# workload run in func), and the power and area targets against release 1.1,
+# which release 1.1's own figures must fail
+OWN_VARIANT ?= $(FLOW_VARIANT)
+WORKLOAD_POWER = build/signoff/nyasa_aoc_workload
+
+power-workload:
+	signoff run signoff/nyasa_aoc.toml -D variant=$(OWN_VARIANT) -D workload=workload -D power_mode=func \
+	  --only power -j 4 --out $(WORKLOAD_POWER)
+
+power-targets: power-workload
+	python3 flow/check_power.py $(WORKLOAD_POWER)/report.json build/signoff/nyasa_aoc/report.json
+
+power-targets-case:
+	if python3 flow/check_power.py tests/cases/power_workload_1_1.json tests/cases/power_release_1_1.json; then \
+	  echo "FAIL power-targets-case: release 1.1's figures meet the 1.2 targets"; exit 1; fi
+
 own-checks: reset-sim check-layout gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults \
-            check-bist-reads
+            check-bist-reads check-em check-em-case power-targets power-targets-case
 
 # Two ECO rounds follow the flow: the first on the flow's own extraction, the
 # second on sign-off's extraction of the first round's result (run E: the

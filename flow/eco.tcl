@@ -102,6 +102,14 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 eco_drivers_port_repeaters sg13g2_buf_8 200
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# Power recovery, in a round of its own: cells on paths with setup slack are
+# sized down, keeping ECO_RECOVER_MARGIN of slack, and hold is repaired again
+# where the smaller cells changed it
+if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) > 0} {
+    repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_RECOVER_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+
 # Only new and resized cells may move: with every cell free, legalization
 # moved cells on 9,519 nets, whose incremental global route had not
 # finished after 70 minutes
