@@ -26,7 +26,7 @@ MODES    = func bist shift capture
 .PHONY: all synth floorplan place cts grt route finish views ci-place check-floorplan \
         report-place eco macro-libs picture clean-flow bench ci-bench ci-early ci signoff ci-test-hold reset-sim check-layout \
         gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults check-bist-reads own-checks \
-        check-em check-em-case power-workload power-targets power-targets-case FORCE
+        check-em check-em-case power-workload power-targets power-targets-case lockstep lockstep-case FORCE
 
 all: place
 
@@ -285,7 +285,19 @@ ci-test-hold: test-hold
 	  echo "FAIL ci-test-hold: the test passes with a hold gate removed"; exit 1; fi
 	tail -3 build/tests/test_hold_case.log
 
-ci: ci-bench reset-sim ci-place ci-early ci-test-hold
+# Lockstep comparison with the release 1.1 RTL on random traffic, and the
+# same with one clock gate enable broken, which must fail
+lockstep:
+	tests/lockstep/run.sh
+
+lockstep-case:
+	mkdir -p build/tests
+	if tests/lockstep/run.sh --patch tests/cases/lockstep_gate_enable.patch --work build/tests/lockstep_case \
+	     > build/tests/lockstep_case.log 2>&1; then \
+	  echo "FAIL lockstep-case: the test passes with a gate enable broken"; exit 1; fi
+	grep -m1 -i "mismatch\|FAIL" build/tests/lockstep_case.log
+
+ci: ci-bench reset-sim ci-place ci-early ci-test-hold lockstep lockstep-case
 
 # ------------------------------------------------------------------------------
 # The project's own checks of the final layout
@@ -381,7 +393,7 @@ power-targets-case:
 	  echo "FAIL power-targets-case: release 1.1's figures meet the 1.2 targets"; exit 1; fi
 
 own-checks: reset-sim check-layout gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults \
-            check-bist-reads check-em check-em-case power-targets power-targets-case
+            check-bist-reads check-em check-em-case power-targets power-targets-case lockstep lockstep-case
 
 # Two ECO rounds follow the flow: the first on the flow's own extraction, the
 # second on sign-off's extraction of the first round's result (run E: the
