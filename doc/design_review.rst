@@ -536,10 +536,10 @@ and the test or run that covers it.
        a gap, so that step multiplies the previous operands. One frame with
        a single lenslet then gives command 0 instead of 100.
      - high
-     - The enable is the valid at the operand registers' input
-       (``bcast_valid_q``), the operand valid (``select_valid_q``) and the
-       partial-product valid (``mul_valid_q``), each the valid at the D
-       input of one gated stage. Section 9.4 names them.
+     - Each gated stage has its own gate, opened by the valid at its
+       input: ``bcast_valid_q`` for the operands, ``select_valid_q`` for
+       the partial products and ``mul_valid_q`` for the product. Section
+       9.4 names them.
      - The lockstep test against 1.1 (``tests/lockstep``) with gaps in the
        step stream, and the testbench's ``frames`` and ``paced`` runs on
        RTL and netlists.

@@ -861,13 +861,16 @@ chains. The clears are therefore neither timed nor tested by scan patterns.
 The peer-reset indication from ``pix_clk`` to ``clk`` is held inactive in test
 mode. ``clk``, ``pix_clk`` and ``tck`` are not used in test mode.
 
-The 132 clock gates (``sg13g2_slgcp_1``) take ``scan_en`` on their test
+The 177 clock gates (``sg13g2_slgcp_1``) take ``scan_en`` on their test
 enable. In shift every gate is open, so every register shifts on every
 ``scan_clk`` edge. In capture each gate passes the pulse only when its
 functional enable, computed from the chain contents, is 1. The gates serve
-the AHB-Lite CTRL, SHIFT and GAIN registers, the accumulator entries of the
-lanes, the slope queue entries, the two capture registers of each matrix bank
-and the port B capture register of the command memory.
+the AHB-Lite CTRL, SHIFT and GAIN registers and its write and read data
+registers, the accumulator entries and the multiplier path of each lane, the
+slope queue entries, the skid queue and read stage of the index unit, the
+host read data of each channel, the two capture registers of each matrix
+bank, the port B capture register of the command memory and the result
+registers of every BIST collar.
 
 10.4 Memories in the scan modes
 -------------------------------

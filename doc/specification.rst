@@ -563,10 +563,10 @@ activity, before routing.
          sized to their loads, from ``sg13g2_buf_2`` up,  mW           the smaller load upstream. About
          within 110 ps of output slew at the slow                      60,000 um2 less cell area.
          corner; no dummy loads
-   2     One clock gate per lane on the multiplier        -3 mW        Eight gates. In capture the gated
-         operands, partial products and product (128                   registers load only where the scan
-         registers per lane, 1,024 in all), enabled by                 data set a valid bit.
-         the valid at the input of each gated stage
+   2     Clock gates on each lane's multiplier operands,  -3 mW        24 gates. In capture the gated
+         partial products and product (128 registers per               registers load only where the scan
+         lane, 1,024 in all), one per stage, each enabled              data set a valid bit.
+         by the valid at its stage's input
    3     Clock gates on register groups that already      -1.5 mW      Five gates per channel, index and
          load only on an enable: the index skid queue                  AHB group; one per collar.
          and read stage, the channel read data, the AHB
@@ -577,10 +577,12 @@ activity, before routing.
    ===== ================================================ ============ =====================================
 
 The lanes hold a valid step 40% of the workload (``bcast_valid_q``), so item
-2 stops their multiplier registers for the other 60%. The gate opens on
-``bcast_valid_q``, ``select_valid_q`` or ``mul_valid_q``, the valid bits at
-the inputs of the operand, partial-product and product registers, so the
-first step after a gap is loaded at its own edge. These registers feed
+2 stops their multiplier registers for the other 60%. The operand,
+partial-product and product registers each have a gate, opened by
+``bcast_valid_q``, ``select_valid_q`` and ``mul_valid_q``, the valid bits at
+their inputs, so the first step after a gap is loaded at its own edge. A
+single gate for all 128 registers of a lane was tried first, and its branch
+arrived 0.5 ns after the other registers (``runs/release_1_2.rst``). These registers feed
 only the multiplier, the product adder and the accumulator adder, whose sum
 is written to an entry only when ``prod_valid_q`` is 1, so their contents on
 other cycles are never used. The macro enables need no change. The BIST

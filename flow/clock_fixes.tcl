@@ -130,11 +130,16 @@ set macro_target  [expr {$register_mean + 0.3}]
 puts [format "clock_fixes: register mean arrival %.3f ns over %d pins, macro target %.3f ns" \
     $register_mean $register_count $macro_target]
 
+# The macros are listed before any buffer is removed, since a removed
+# instance must not be visited again
 set removed_delay_buffers 0
+set clock_fix_macros {}
 foreach inst [$clock_fix_block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+    if {[[$inst getMaster] isBlock]} {
+        lappend clock_fix_macros $inst
     }
+}
+foreach inst $clock_fix_macros {
     set clock_iterm [$inst findITerm A_CLK]
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
         continue

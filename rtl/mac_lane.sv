@@ -119,23 +119,38 @@ module mac_lane #(
 
   // The operands, the partial products and the product feed only the
   // multiplier and the two adders, and an entry takes the sum only when
-  // prod_valid_q is 1, so these registers hold while no stage of the path
-  // has a valid step. The gate also opens in reset, so that the reset values
-  // are loaded even where a simulator sees no falling edge on rst_n.
-  logic multiply_enable;
-  logic multiply_clk;
+  // prod_valid_q is 1, so each of these stages loads only when the valid bit
+  // at its input is 1. One gate per stage keeps each gated branch as small
+  // as an accumulator entry's. The gates also open in reset, so that the
+  // reset values are loaded even where a simulator sees no falling edge on
+  // rst_n.
+  logic operand_clk;
+  logic partial_clk;
+  logic product_clk;
 
-  assign multiply_enable = bcast_valid_q || select_valid_q || mul_valid_q || !rst_n;
-
-  clock_gate u_multiply_gate (
+  clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (multiply_enable),
+    .enable      (bcast_valid_q || !rst_n),
     .test_enable (scan_en),
-    .gclk        (multiply_clk)
+    .gclk        (operand_clk)
+  );
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (select_valid_q || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (partial_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (mul_valid_q || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
   );
 
   (* keep *)
-  always_ff @(posedge multiply_clk or negedge rst_n) begin
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_coef_q  <= '0;
       select_slope_q <= '0;
@@ -173,7 +188,7 @@ module mac_lane #(
   end
 
   (* keep *)
-  always_ff @(posedge multiply_clk or negedge rst_n) begin
+  always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       mul_sum_q   <= '0;
       mul_carry_q <= '0;
@@ -231,7 +246,7 @@ module mac_lane #(
   end
 
   (* keep *)
-  always_ff @(posedge multiply_clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_q <= '0;
     end else begin
