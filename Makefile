@@ -26,7 +26,7 @@ MODES    = func bist shift capture
 .PHONY: all synth floorplan place cts grt route finish views ci-place check-floorplan \
         report-place eco macro-libs picture clean-flow bench ci-bench ci-early ci signoff ci-test-hold reset-sim check-layout \
         gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults check-bist-reads own-checks \
-        check-em check-em-case power-workload power-targets power-targets-case lockstep lockstep-case FORCE
+        check-em check-em-case power-workload power-targets power-targets-case lockstep lockstep-case power-estimate FORCE
 
 all: place
 
@@ -374,6 +374,14 @@ check-em-case:
 	    > build/tests/em_x1000.log 2>&1; then \
 	  echo "FAIL check-em-case: the check passes on currents scaled by 1000"; exit 1; fi
 	grep "^TopMetal2 .* FAIL$$" build/tests/em_x1000.log
+
+# Workload power of a clock-tree database, from a simulation of its netlist
+# and wires estimated from placement, to judge a measure before routing
+ESTIMATE_ODB ?= $(RESULTS)/4_cts.odb
+WORKLOAD     ?= workload
+
+power-estimate: macro-libs
+	flow/power_estimate.sh --odb $(ESTIMATE_ODB) --workload $(WORKLOAD) --threads 4
 
 # Reconstruction power of the final database (sign-off's power check with the
 # workload run in func), and the power and area targets against release 1.1,
