@@ -26,7 +26,8 @@ MODES    = func bist shift capture
 .PHONY: all synth floorplan place cts grt route finish views ci-place check-floorplan \
         report-place eco macro-libs picture clean-flow bench ci-bench ci-early ci signoff ci-test-hold reset-sim check-layout \
         gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults check-bist-reads own-checks \
-        check-em check-em-case power-workload power-targets power-targets-case lockstep lockstep-case power-estimate FORCE
+        check-em check-em-case power-workload power-targets power-targets-case lockstep lockstep-case power-estimate \
+        check-lef check-lef-case compare-views FORCE
 
 all: place
 
@@ -297,7 +298,7 @@ lockstep-case:
 	  echo "FAIL lockstep-case: the test passes with a gate enable broken"; exit 1; fi
 	grep -m1 -i "mismatch\|FAIL" build/tests/lockstep_case.log
 
-ci: ci-bench reset-sim ci-place ci-early ci-test-hold lockstep lockstep-case
+ci: ci-bench reset-sim ci-place ci-early ci-test-hold lockstep lockstep-case check-lef-case power-targets-case
 
 # ------------------------------------------------------------------------------
 # The project's own checks of the final layout
@@ -400,8 +401,30 @@ power-targets-case:
 	if python3 flow/check_power.py tests/cases/power_workload_1_1.json tests/cases/power_release_1_1.json; then \
 	  echo "FAIL power-targets-case: release 1.1's figures meet the 1.2 targets"; exit 1; fi
 
+# The abstract must equal release 1.1's, obstructions included, and the check
+# fails on a pin moved by one track
+LEF_REFERENCE = tests/fixtures/release_1_1/nyasa_aoc.lef
+
+check-lef:
+	python3 flow/check_lef.py $(LEF_REFERENCE) $(VIEWS)/nyasa_aoc.lef
+
+check-lef-case:
+	python3 tests/cases/lef_moved_pin.py
+
+# Each corner's Liberty model against flat timing of the database it was
+# written from, one corner a session
+compare-views:
+	mkdir -p $(OWN_LOGS)
+	status=0; for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIB_FILES)";; fast) libs="$(FAST_LIB_FILES)";; typ) libs="$(TYP_LIB_FILES)";; esac; \
+	  CORNER=$$corner LIBS="$$libs" ODB=$(OWN_ODB) VIEWS=$(VIEWS) OUTPUT=$(OWN_LOGS)/7_compare_views_$$corner.txt \
+	    openroad -no_init -threads 4 -exit flow/compare_views.tcl > $(OWN_LOGS)/7_compare_views_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^compare_views\|^FAIL\|^Error/,$$p' $(OWN_LOGS)/7_compare_views_$$corner.log; \
+	done; exit $$status
+
 own-checks: reset-sim check-layout gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults \
-            check-bist-reads check-em check-em-case power-targets power-targets-case lockstep lockstep-case
+            check-bist-reads check-em check-em-case power-targets power-targets-case lockstep lockstep-case \
+            check-lef check-lef-case compare-views
 
 # Two ECO rounds follow the flow: the first on the flow's own extraction, the
 # second on sign-off's extraction of the first round's result (run E: the
