@@ -6,7 +6,8 @@
 # diodes) and mended it with a sg13g2_buf_1 that drove six bank pins 490 um
 # apart, over the slew limit. Instead each driver of a net that breaks the
 # slew or capacitance limit on the extracted parasitics takes the next drive
-# strength of its own function, and nets are left as they are routed.
+# strength of its own function, or a buffer beside it where there is none,
+# and nets are left as they are routed.
 
 # The next larger master of the same function (sg13g2_nor2_1 -> sg13g2_nor2_2)
 proc eco_drivers_larger {master} {
@@ -49,18 +50,43 @@ proc eco_drivers_upsize {report} {
         }
     }
     set resized 0
+    set buffered 0
+    set unit [$block getDbUnitsPerMicron]
     dict for {name inst} $drivers {
         if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
         set larger [eco_drivers_larger [[$inst getMaster] getName]]
-        if {$larger eq ""} {
-            puts "eco_drivers: $name ([[$inst getMaster] getName]) has no larger master"
+        if {$larger ne ""} {
+            puts "eco_drivers: $name [[$inst getMaster] getName] -> $larger"
+            replace_cell $name $larger
+            incr resized
             continue
         }
-        puts "eco_drivers: $name [[$inst getMaster] getName] -> $larger"
-        replace_cell $name $larger
-        incr resized
+
+        # A driver that has no stronger size (sg13g2_o21ai_1 into a bank
+        # address pin on the first 1.2 layout) gets a buffer beside it for
+        # all of its loads, so that it drives only the buffer's input
+        set output NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+        }
+        if {$output eq "NULL"} continue
+        set net [$output getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {![llength $loads]} continue
+        lassign [$inst getLocation] x y
+        set buffer_name "eco_slew_[regsub -all {[^A-Za-z0-9_]} $name _]"
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $loads \
+            -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+            -buffer_name $buffer_name -net_name "${buffer_name}_net"
+        puts "eco_drivers: $name ([[$inst getMaster] getName]) has no larger master, $buffer_name drives its [llength $loads] loads"
+        incr buffered
     }
-    puts "eco_drivers: $resized drivers of slew or capacitance misses upsized"
+    puts "eco_drivers: $resized drivers of slew or capacitance misses upsized, $buffered buffered"
 }
 
 # repair_timing could not buffer some port paths (RSZ-0075, makeBufferedNet
