@@ -84,6 +84,7 @@ global_route -start_incremental
 source flow/clock_fixes.tcl
 source flow/eco_scan.tcl
 source flow/eco_ports.tcl
+source flow/eco_test_paths.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -149,16 +149,21 @@ KLayout's Python module (for the picture).
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
 | `make bench` | every bench run on the RTL, as sign-off builds it |
-| `make ci` | bench, coverage and mutants, the four-state reset simulation, the flow through placement with its checks, `signoff run --early` on the placed database, and the test-mode hold test on the patched RTL (which must fail on release 1.0's) |
+| `make ci` | bench, coverage and mutants, the four-state reset simulation, the flow through placement with its checks, `signoff run --early` on the placed database, the test-mode hold test (which must fail with one hold gate removed), the lockstep test against release 1.1 (which must fail with one gate enable broken), and the failing cases of the LEF and power-target checks |
 | `make place`, `make report-place` | the flow through detailed placement, and its timing, channel density and picture |
-| `make grt`, `make route`, `make finish` | the flow through global route, detailed route, and the final database and GDS |
-| `make signoff` | release 1.0's flow to GDS and its two ECO rounds, its sign-off as `nyasa_aoc`, the release 1.1 ECO, its sign-off as `nyasa_aoc_test_hold`, both with `--release` (`SIGNOFF_MODE=--record` writes `runs/signoff.csv` instead), the project's own checks on the 1.1 database, and its hand-off views |
-| `make eco-rtl`, `make eco-synth`, `make eco11` | the patched RTL in `build/eco/src`, its synthesis, and the ECO on the release 1.0 database (`ECO11_FROM`) |
-| `make reset-sim`, `make check-layout`, `make gatesim-layout`, `make gatesim-faults`, `make gatesim-timing` | own checks: four-state reset simulation (`RESET_DESIGN`), layout targets, scan shift and BIST on the routed netlist, BIST with a stuck cell in a macro of each type, and those three runs again with typical-corner routed delays |
-| `make test-hold`, `make gatesim-hold`, `make gatesim-b-faults`, `make check-bist-reads` | own checks of release 1.1: macros held through a scan test on the RTL and on the routed netlist, BIST with four port B faults, and the BIST read of every macro timed from `clk` |
+| `make cts`, `make power-estimate` | the flow through the clock tree, and the workload power of that database from a simulation of its netlist (`ESTIMATE_ODB`) |
+| `make grt`, `make route`, `make finish` | the flow through global route, detailed route, and the final database with the north-edge supply pins, and GDS |
+| `make signoff` | the flow to GDS, its two ECO rounds, sign-off with `--release` (`SIGNOFF_MODE=--record` writes `runs/signoff.csv` instead), the hand-off views, and the project's own checks on the signed-off database |
+| `make eco` | the ECO round on the routed database, with the flow's extraction or `ECO_SPEF=DIR`; `ECO_RECOVER_POWER=N` also sizes cells down on N% of the paths with slack |
+| `make reset-sim`, `make check-layout`, `make gatesim-layout`, `make gatesim-faults`, `make gatesim-timing` | own checks: four-state reset simulation, layout targets, scan shift and BIST on the routed netlist, BIST with a stuck cell in a macro of each type, and those three runs again with typical-corner routed delays |
+| `make test-hold`, `make gatesim-hold`, `make gatesim-b-faults`, `make check-bist-reads` | own checks: macros held through a scan test on the RTL and on the routed netlist, BIST with four port B faults, and the BIST read of every macro timed from `clk` |
+| `make lockstep`, `make check-lef`, `make compare-views` | own checks of the drop-in replacement: the RTL against release 1.1's on random traffic, the LEF against release 1.1's, and each corner's Liberty model against flat timing |
+| `make check-em`, `make power-workload`, `make power-targets` | own checks: DC electromigration of the grid from sign-off's IR currents, sign-off's power check on the reconstruction workload, and the power and area targets against release 1.1 |
 | `make macro-libs` | the two-port macro's Liberty with the B_BIST_CLK arc, which sign-off reads |
-| `make eco` | the ECO round on the routed database, with the flow's extraction or `ECO_SPEF=DIR` |
 | `make views`, `make picture` | the hand-off views in `build/views` (GDS, LEF, netlist, chain file, and SPEF and Liberty for each corner, SDC for each mode); the GDS picture |
+
+Release 1.1 is rebuilt and signed off from its own commit, in a fresh clone
+with an empty `build/`: `git checkout 2425aec && make signoff`.
 
 ## Documents
 
