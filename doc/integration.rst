@@ -240,17 +240,33 @@ fast SPEF files are the typical extraction with its capacitance scaled by
 
 The following were not checked, and the chip team should know them.
 
-* The views were not compared with the layout by any tool of this project.
-  The Liberty models were not compared with flat timing of the block inside
-  a chip, and no chip-level run was made with them.
+* The LEF is compared with release 1.1's by ``make check-lef`` and must
+  equal it, pins, shapes and blockages included. Each corner's Liberty model
+  is compared arc by arc with flat timing of the final database in that
+  corner by ``make compare-views``. Setup, hold, the latest clock-to-output,
+  the clock arcs and the pin capacitances agree within 1 ps. The models state
+  one clock-to-output table, which stands as the earliest change too, and it
+  is up to 4 ps later than the earliest change in flat timing, so chip-level
+  hold on the block's outputs is optimistic by that much. The models are
+  written without the SDC's driving cell on the inputs, which flat timing
+  with that driver puts at up to 0.40 ns at the slow corner, nearly all of
+  it on the clock ports, where the chip's own driver stands in. The models
+  were not compared with flat timing of the block inside a chip, and no
+  chip-level run was made with them.
 * The models cover the functional mode only. Chip-level timing of BIST, shift
   and capture must use the netlist, the SPEF and the mode's SDC.
 * The abstract carries no antenna figures for its pins. Nets that the chip
   routes to the block's inputs can break the antenna rule while the chip's
   router reports none, so the chip should place a diode beside each of the
   block's inputs, or check the antenna rule on its own GDS.
-* Electromigration on the grid and on signal wires was not checked. The
-  static drop was checked with the supply points of section 2 only.
+* The grid's DC current density is checked from sign-off's IR currents by
+  ``make check-em``, against the limits of the SG13G2 process specification
+  (section 2.15, given for 105 C), derated to 125 C by Black's equation with
+  a current exponent of 2 and an activation energy of 0.9 eV. Those two
+  values are assumed, since the specification gives no temperature
+  dependence, so the 125 C margins are estimates. Signal wires, rms and peak
+  currents, contacts and the macros' own grids were not checked. The static
+  drop was checked with the supply points of section 2 only.
 * The macros are held off in test mode, so their outputs keep the word of
   the last read before ``test_mode`` rose. The gates that hold them and the
   port B pass logic of the BIST feed only macro pins, which no scan register

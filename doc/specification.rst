@@ -576,6 +576,11 @@ activity, before routing.
          routing, in the ECO round                        mW           kept; judged by sign-off timing
    ===== ================================================ ============ =====================================
 
+Items 1 to 3 are in release 1.2. Item 4 was tried on the first routed layout
+and not taken: it sized 2,472 cells down, and the extracted result missed
+setup by 0.206 ns with 580 slew and 141 capacitance misses
+(``runs/release_1_2.rst``).
+
 The lanes hold a valid step 40% of the workload (``bcast_valid_q``), so item
 2 stops their multiplier registers for the other 60%. The operand,
 partial-product and product registers each have a gate, opened by

@@ -51,6 +51,8 @@ ECO 1.1, r11e        GDS, sign-off  -2.430    -4.86     +0.030     0         0  
 ECO 1.1, r11f        ECO, own STA   +0.114    0.00      +0.050     n/a       0    n/a            ``release_1_1.rst``
 Release 1.1          ECO, own STA   +0.114    0.00      +0.050     n/a       0    n/a            ``release_1_1.rst``
 Release 1.1          GDS, sign-off  +0.114    0.00      +0.030     0         0    1,119,679      ``release_1_1.rst``
+1.2, dev2, 976fa69   ECO 3, own     +0.149    0.00      +0.060     n/a       0    n/a            ``release_1_2.rst``
+1.2, dev2, 976fa69   GDS, sign-off  -0.938    -17.75    -0.013     0         n/a  1,056,757      ``release_1_2.rst``
 ===================  =============  ========  ========  =========  ========  ===  =============  =========================
 
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.
