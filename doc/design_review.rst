@@ -551,8 +551,10 @@ and the test or run that covers it.
      - The buffers that a gate or delay cell drives are leaves or the level
        above them in most branches, and are sized down with them. The slew
        at every clock-tree pin is measured on the final layout.
-     - Clock-pin slew in ``flow/check_layout.tcl`` and the clock report of
-       the release run.
+     - Sign-off's clock checks (clock-pin slew at typical within 150 ps,
+       32 of 32 on the release database). The slow-corner slew at every
+       clock-tree pin is not measured, since no SDC sets a clock-path
+       limit.
    * - R3
      - A gate whose enable is narrower than the register's load condition
        loses loads, for example a collar clear after a diagnostic run.
@@ -571,13 +573,15 @@ and the test or run that covers it.
        that stage's own netlist (``flow/power_estimate.sh``). The targets
        are judged by sign-off's power check on the final routed database,
        in both workloads, as the baseline was.
-     - ``runs/release_1_2.rst``.
+     - ``runs/release_1_2.rst``: 57.4 mW estimated after the tree, 58.5 mW
+       by sign-off on the routed release database.
    * - R5
      - Smaller clock buffers shrink the cell area against which the hold
        buffers are limited to 10%.
      - low
      - The hold-buffer share is measured on the 1.2 layout.
-     - ``flow/check_layout.tcl`` in ``make signoff``.
+     - ``flow/check_layout.tcl`` in ``make signoff``: 4.21% of the cell
+       area on the release database (1.1: 2.87%).
    * - R6
      - The hand-off Liberty arcs include the clock insertion delay, which
        the resized leaves and a gated ``hrdata`` register change.
@@ -590,10 +594,13 @@ and the test or run that covers it.
      - The new test enables load ``scan_en``, whose bound in shift and
        capture left 0.57 ns in 1.1.
      - low
-     - Timed again with every new gate as an endpoint. The interface's
-       gate count follows the netlist.
-     - Sign-off timing in shift and capture, and the scan shift
-       simulation through every chain.
+     - Timed again with every new gate as an endpoint. The first 1.2
+       layout missed the bound by 0.94 ns, so every ECO round now sizes up
+       the repeaters on the latest ``scan_en`` path
+       (``flow/eco_test_paths.tcl``). The interface's gate count follows
+       the netlist.
+     - Sign-off timing in shift and capture (+1.000 ns on the release
+       database), and the scan shift simulation through every chain.
    * - R8
      - A hold condition kept behind a gate leaves a hold mux whose select
        fault is not observable in capture.

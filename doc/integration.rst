@@ -267,6 +267,12 @@ The following were not checked, and the chip team should know them.
   dependence, so the 125 C margins are estimates. Signal wires, rms and peak
   currents, contacts and the macros' own grids were not checked. The static
   drop was checked with the supply points of section 2 only.
+* The ``clk`` tree of release 1.2 has a mean insertion delay of 2.820 ns at
+  the slow corner, 0.09 ns more than release 1.1's, and its earliest macro
+  clock pin arrives 0.546 ns before the register mean. The port budgets
+  count from the mean, so the chip sees the same budgets, but a chip that
+  balanced its own tree to 1.1's Liberty clock arcs should read them again
+  from 1.2's views.
 * The macros are held off in test mode, so their outputs keep the word of
   the last read before ``test_mode`` rose. The gates that hold them and the
   port B pass logic of the BIST feed only macro pins, which no scan register
@@ -275,6 +281,12 @@ The following were not checked, and the chip team should know them.
   measured. The chains were shifted in a gate-level simulation of the final
   netlist, and BIST was run there over all fifteen macros, including a run
   with a stuck cell in a macro of each type (README, results table).
+* On the release 1.2 layout the scan shift run with routed delays skips one
+  register of chain 3 (its output follows ``scan_in[3]`` one shift cycle
+  early), while sign-off's hold in ``shift`` is met at every corner and the
+  run without delays shifts every chain. The cause was not found. The chip's
+  test team should shift the chains in its own timing simulation before
+  pattern release.
 * The gate-level runs with routed delays use the typical corner only, and
   Icarus applies no timing check, no conditional arc, and none of the wire
   delays at the macro pins (5,061 wires, 4.9 ps on average) or on bus port

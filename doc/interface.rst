@@ -752,7 +752,7 @@ after global placement into eight chains, chain ``n`` from ``scan_in[n]`` to
 placement, and each starts and ends on a ``clk`` register. The macros and the latches of the clock gates are not in the
 chains. In test mode every domain runs on ``scan_clk``, through its own clock
 multiplexer and clock tree, as given below with the register counts of the
-layout of release 1.1.
+layout of release 1.2.
 
 .. table:: Scan clock of each domain
 
@@ -767,7 +767,7 @@ layout of release 1.1.
 
 The registers of the ``pix_clk`` and ``tck`` domains each form one segment
 inside a ``clk`` chain. A lockup latch (``sg13g2_dllrq_1``) is placed at every
-change of domain along a chain, four in the layout of release 1.1. Its gate is
+change of domain along a chain, four in the layout of release 1.2. Its gate is
 the clock of the register ahead of it, and it is open while that clock is
 low. The three domain trees are balanced for ``scan_clk`` but remain separate
 trees, and the latch passes each bit half a period after the launching edge,
@@ -785,8 +785,8 @@ has registers.
 
 The flow writes the chain order to ``scan_chains.txt`` when it stitches the
 chains, in the results folder of its variant, beside the final database
-(``build/flow/results/ihp-sg13g2/nyasa_aoc/release_1_1/scan_chains.txt`` for
-the layout of release 1.1). Each ECO stage copies the file into the results of
+(``build/flow/results/ihp-sg13g2/nyasa_aoc/base_eco_eco/scan_chains.txt`` for
+the layout of release 1.2). Each ECO stage copies the file into the results of
 its own variant and rewrites it where it reorders synchronizer stages or adds
 registers. The
 hand-off views carry it as ``nyasa_aoc_scan_chains.txt``. The file holds one
@@ -810,23 +810,22 @@ input, and the last one drives ``scan_out[N]``. The port buffers and hold
 delay cells on the scan ports add no stage. A latch line stands between the
 two registers that the latch joins. The domain clock names the functional
 clock of the register's domain, and in test mode every domain runs on
-``scan_clk``. For the layout of release 1.1 the file gives the figures below.
+``scan_clk``. For the layout of release 1.2 the file gives the figures below.
 
-.. table:: Chains of the layout of release 1.1
+.. table:: Chains of the layout of release 1.2
 
    ======== ========== ============= ===============================================
    Chain    Registers  Shift cycles  Lockup latches
    ======== ========== ============= ===============================================
-   0 to 5   1,163      1,163         none
-   6        1,164      1,163         ``clk to tck`` and ``tck to clk``
-   7        1,164      1,164         ``clk to pix_clk`` and ``pix_clk to clk``
+   0, 1     1,164      1,164         none
+   2 to 5   1,163      1,163         none
+   6        1,163      1,162         ``clk to tck`` and ``tck to clk``
+   7        1,163      1,163         ``clk to pix_clk`` and ``pix_clk to clk``
    ======== ========== ============= ===============================================
 
-The chains hold 9,306 registers, the 9,304 of release 1.0 and the two
-registers of the port B pass, which the ECO stitches into chains 6 and 7
-(``u_cmd.bist_b_read_q`` and ``u_mbist.pass_b``). A load or an unload takes
-as many shift cycles as the longest chain, 1,164, and the shorter chains 0
-to 6 take one pad bit ahead of their patterns. The file is written anew for each layout, and its
+The chains hold 9,306 registers. A load or an unload takes as many shift
+cycles as the longest chain, 1,164, and the shorter chains take pad bits
+ahead of their patterns. The file is written anew for each layout, and its
 header counts take precedence over the figures above.
 
 10.3 Test pins, resets and clock gates
@@ -922,12 +921,13 @@ A scan test proceeds as below.
    ``pix_rst_n`` and ``trst_n`` as in section 3.2 before the functional
    clocks start.
 
-``scan_en`` reaches 9,306 scan multiplexer selects and 132 clock-gate test
-enables through a buffer tree, and the last of them, a clock gate in lane 0,
-up to 9.7 ns after the pin at the slow corner. The timing sign-off of the
+``scan_en`` reaches 9,306 scan multiplexer selects and 177 clock-gate test
+enables through a buffer tree, whose repeaters on the latest paths are sized
+up in the ECO rounds until every pin is reached within 8 ns of the pin at the
+slow corner (7.1 ns on the release 1.2 layout). The timing sign-off of the
 shift and capture modes bounds every ``scan_en`` path by 12 ns, the 60% of
-the period that is left after a change at 8 ns, and finds 0.57 ns to spare at
-that clock gate. The change therefore settles within its idle cycle, and one
+the period that is left after a change at 8 ns, and finds its worst setup
+slack in those modes at +1.00 ns. The change therefore settles within its idle cycle, and one
 idle cycle before and one after each capture pulse are enough at 50 MHz.
 The falling-edge TAP registers ``u_tap.tdo`` and ``u_tap.tdo_en`` would see
 a change of ``scan_en`` inside a normal cycle too late, which is why the

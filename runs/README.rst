@@ -5,7 +5,9 @@ Each run below was made with ``NUM_CORES=8`` from the project root, except
 the release 1.0 rows, which come from one ``make signoff NUM_CORES=10`` in a
 fresh clone of 63696dd, the ECO 1.1 rows, made with ``NUM_CORES=10``, and the
 release 1.1 rows, from one ``make signoff NUM_CORES=10`` in a fresh clone of
-2425aec. Records of the runs that decided something are
+2425aec, and the release 1.2 rows, from one ``make signoff NUM_CORES=10
+SIGNOFF_MODE=--record`` in a fresh clone of 872a158 whose sign-off was then
+run by hand (``release_1_2.rst`` section 4). Records of the runs that decided something are
 listed beside them.
 
 1. Run table
@@ -53,6 +55,9 @@ Release 1.1          ECO, own STA   +0.114    0.00      +0.050     n/a       0  
 Release 1.1          GDS, sign-off  +0.114    0.00      +0.030     0         0    1,119,679      ``release_1_1.rst``
 1.2, dev2, 976fa69   ECO 3, own     +0.149    0.00      +0.060     n/a       0    n/a            ``release_1_2.rst``
 1.2, dev2, 976fa69   GDS, sign-off  -0.938    -17.75    -0.013     0         n/a  1,056,757      ``release_1_2.rst``
+Release 1.2          ECO 1, own     +0.145    0.00      -0.029     n/a       0    n/a            ``release_1_2.rst``
+Release 1.2          ECO 2, own     +0.147    0.00      +0.059     n/a       0    n/a            ``release_1_2.rst``
+Release 1.2          GDS, sign-off  +0.144    0.00      +0.059     0         0    1,057,383      ``release_1_2.rst``
 ===================  =============  ========  ========  =========  ========  ===  =============  =========================
 
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.
@@ -84,6 +89,14 @@ own extraction; r11e's sign-off row is the timing check with ``scan_en``
 then timed at the 40% budget, whose misses are the falling-edge TAP
 registers. The per-mode figures of the release 1.0 run are in
 ``release_1_0_modes.rst``.
+
+The release 1.2 rows start with dev2, the first complete layout of the 1.2
+RTL and flow, whose third ECO round was run by hand and whose full sign-off
+failed only on ``scan_en`` setup and mirror output hold in the scan modes
+(``release_1_2.rst`` section 2). The release rows are the clean-checkout run
+of 872a158 and its release sign-off. The power baseline of release 1.1 is in
+``power_baseline.rst``, and the clock tree settings tried for 1.2 in
+``clock_power_trials.rst``.
 
 The wire estimate against extraction is recorded in ``rc_calibration.rst``
 (run C, fit) and ``eight_lane_pass.rst`` (run D, check), and the clock plan

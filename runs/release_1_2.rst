@@ -118,3 +118,158 @@ The smaller cells meet the slew and capacitance limits on the placement
 estimate but not on the extracted wires, and the combinational logic that
 they drive is 6.9 mW of the baseline, so the measure was not taken into the
 release. ``ECO_RECOVER_POWER`` stays at 0.
+
+4. Release run
+--------------
+
+The release database was built from commit 872a158 by one
+``make signoff NUM_CORES=10 SIGNOFF_MODE=--record`` in a fresh clone with an
+empty ``build/``, since ``runs/signoff.csv`` still held release 1.0's figures
+and a release run compares with it. The flow up to the final database gave
+the same figures as dev2 (ECO input setup -0.171 ns, hold -0.055 ns). The
+first ECO round sized up 17 ``scan_en`` repeaters (latest pin 7.127 ns after
+the pin), put 17 delay cells ahead of the mirror outputs and buffered the
+bank 9 address driver. The rounds gave the figures below.
+
+=================== ========= ========= ========= ========= ===== ===========
+Stage               Setup WNS Setup TNS Hold WNS  Hold TNS  Slew  Nets routed
+                    (ns)      (ns)      (ns)      (ns)      misses again
+=================== ========= ========= ========= ========= ===== ===========
+Flow, final         -0.171    -0.656    -0.055    -0.161    1     n/a
+ECO round 1         +0.145    0.000     -0.029    -0.052    0     208
+ECO round 2         +0.147    0.000     +0.059    0.000     0     89
+=================== ========= ========= ========= ========= ===== ===========
+
+The full sign-off with ``--record`` runs the kit's extra DRC rules, which
+took about two hours on the 1.1 layout, so it was stopped once it had
+started and replaced by two runs on the same database (variant
+``base_eco_eco``): ``signoff run --record --only bench,size,placement,
+routing,power,parasitics,slack,sdc,constrained,exceptions``, which wrote the
+``nyasa_aoc`` rows of ``runs/signoff.csv`` (committed in 4c59a9d), and
+``signoff run --release`` in the same clone fast-forwarded to 4c59a9d, whose
+commits after 872a158 change only records and documents.
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 310 s
+   PASS  clocks       32 of 32 items passed, 464 s
+   PASS  power        5 of 5 items passed, 574 s
+   PASS  ir           2 of 2 items passed, 746 s
+   PASS  lvs          13 of 13 items passed, 1010 s
+   PASS  drc          3 of 3 items passed, 1081 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS nyasa_aoc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release sign-off's figures by mode are listed below, in ns, with the
+slow corner for setup and the fast corner for hold.
+
+========== ========= ========
+Mode       Setup     Hold
+========== ========= ========
+func       +0.144    +0.059
+bist       +0.144    +0.059
+shift      +1.000    +0.059
+capture    +1.000    +0.059
+========== ========= ========
+
+The static drop is 0.39% (4.7 mV) at 88.1 mW on the BIST workload, against
+0.54% at 115.8 mW in release 1.1. A release sign-off leaves out the kit's
+extra DRC rules. They were run in the full sign-off of dev2's third-round
+database (7,872 s, no marker), which differs from the release database by
+the edits of ``flow/eco_test_paths.tcl``; they were not run on the release
+database itself.
+
+The project's own checks ran in the make run, four at a time. Four of them
+read sign-off's folder of the stopped run and failed for want of its files
+(``check-bist-reads``, ``check-em``, ``check-em-case``, ``power-targets``),
+and were run again after the release sign-off, from the same clone:
+
+.. code-block:: text
+
+   check_bist_reads: PASS, every BIST read path is a clk path with propagated latency and positive slack
+   check_em: PASS
+   TopMetal2  grid  VSS  9586  8917.0000  10.000  891.7000  7.99574 mA/um  111.5218  ...  FAIL   (currents x 1000)
+   Reconstruction power (mW)          58.470       65.903  20% below 1.1        pass
+   Clock network power (mW)           13.904       23.193  30% below 1.1        pass
+   BIST power (mW)                    88.124      115.815  not above 1.1        pass
+   Static IR drop (%)                  0.388        1.600  specification limit  pass
+   Cell area (um2)               1057383.331  1119678.941  not above 1.1        pass
+   PASS check_power: 5 targets met
+
+The other own checks passed in the make run (reset simulation, layout
+targets, scan shift and BIST without delays, stuck-cell and port B fault
+runs, test-mode hold on the RTL and the netlist, lockstep and its failing
+case, LEF comparison and its failing case, Liberty comparison at slow, typical
+and fast) except ``gatesim-timing``, whose scan shift run with typical
+routed delays failed on chain 3 as on dev2:
+
+.. code-block:: text
+
+   FAIL scan chain 3: 612 wrong and 0 unknown bits of 1181, scan_out[3] follows scan_in after 1162 shift cycles, the chain file gives 1163
+   RESULT FAIL with 1 failing checks
+
+The BIST and stuck-cell runs with the same delays passed. Sign-off's hold in
+``shift`` is +0.126 ns at typical and +0.059 ns at fast on every path, and
+the run without delays shifts every chain, so one register of chain 3 races
+in the simulation only. Icarus leaves out the conditional arcs, the timing
+checks and the wires at the macro pins, but which register races, and why
+only from release 1.2 on, was not found. The make run ended with an error
+for this check and for the four that it ran again.
+
+5. Power
+--------
+
+The power of both releases is listed below by part, in mW, from sign-off's
+power check at the typical corner on each final database (reconstruction:
+``test=workload`` in ``func``; BIST: the IR workload in ``bist``).
+
+================ ============== ============== ====== ======= ======= ======
+Part             Reconstruction Reconstruction Change BIST    BIST    Change
+                 1.1            1.2            (%)    1.1     1.2     (%)
+================ ============== ============== ====== ======= ======= ======
+Total                    82.379         58.470  -29.0 115.815  88.124  -23.9
+Clock network            33.133         13.904  -58.0  34.068  13.227  -61.2
+Sequential               25.210         20.427  -19.0  20.284  13.379  -34.0
+Combinational             6.925          7.028   +1.5   0.543   0.598  +10.2
+Macros                   17.111         17.110   -0.0  60.920  60.920   -0.0
+Internal                 65.893         45.761  -30.6 104.313  80.930  -22.4
+Switching                16.465         12.689  -22.9  11.481   7.175  -37.5
+Leakage                   0.022          0.019  -10.6   0.021   0.019  -10.7
+================ ============== ============== ====== ======= ======= ======
+
+The sums by unit (``flow/power_units.py``, rows adding up to each run's
+total) are listed below in mW, reconstruction (Recon) first.
+
+==================================  =========  =========  ======  =========  =========  ======
+Unit                                Recon 1.1  Recon 1.2  Change   BIST 1.1   BIST 1.2  Change
+==================================  =========  =========  ======  =========  =========  ======
+Clock network                          33.133     13.904   -58.0     34.068     13.227   -61.2
+Lanes, total                           20.593     17.967   -12.8     10.167      5.151   -49.3
+Bank macros                            16.712     16.712    -0.0     58.771     58.771    -0.0
+Bank logic and capture registers        3.228      3.294    +2.0      2.613      2.605    -0.3
+Channels                                1.097      0.721   -34.3      0.838      0.498   -40.6
+Index unit                              1.010      0.376   -62.8      1.074      0.402   -62.6
+Slope queue and slope unit              0.083      0.083    +0.2      0.053      0.052    -1.1
+Sequencer                               0.765      0.769    +0.5      0.789      0.781    -1.1
+Output unit                             1.263      1.252    -0.9      1.311      1.299    -0.9
+Streamer                                0.072      0.071    -0.6      0.074      0.073    -1.0
+AHB slave                               0.800      0.500   -37.5      0.619      0.284   -54.2
+BIST engine, requests, collars          1.787      0.999   -44.1      1.847      1.395   -24.5
+TAP                                     0.174      0.173    -0.9      0.177      0.175    -1.0
+Map, reference, command macros          0.399      0.399    -0.0      2.150      2.150    -0.0
+Map, reference, command logic           0.376      0.374    -0.7      0.394      0.399    +1.1
+Centroid link                           0.185      0.183    -1.2      0.202      0.200    -1.0
+Hop registers                           0.210      0.207    -1.3      0.208      0.206    -0.9
+Crossings and resets                    0.490      0.488    -0.5      0.459      0.458    -0.2
+Total                                  82.379     58.470   -29.0    115.815     88.124   -23.9
+==================================  =========  =========  ======  =========  =========  ======
+
+The clock network falls by 19.2 mW, 58%, where the estimate after
+clock-tree synthesis gave 59%. The lanes fall by 2.6 mW in reconstruction,
+less than the 3.2 mW estimated for their multiplier registers, because the
+lanes' entry and drain registers are unchanged and their leaves now sit in
+the clock row. The index unit, the channels, the AHB slave and the collars
+lose 0.3 to 0.8 mW each, as estimated for item 3. The macros are unchanged.
+The combinational power rises by 0.1 mW, with the repair and hold buffers of
+the new layout. The reconstruction power of 58.5 mW lies within the 50 to
+60 mW that the specification estimated for it.

@@ -12,117 +12,199 @@ OpenROAD-flow-scripts.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the GDS of the release 1.1 layout (twelve 512 x 64 banks in
+The picture is the GDS of the release 1.2 layout (twelve 512 x 64 banks in
 four rows with the eight lanes in the two channels between them, the map,
 references and command memory along the south edge, the TopMetal1 and
 TopMetal2 grid over all, and the twelve supply pins on the north edge).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is release 1.0's layout with one production-test ECO, built from
-commit 2425aec by one `make signoff NUM_CORES=10` in a fresh clone with an
-empty `build/`. The run rebuilt the release 1.0 database from the unchanged
-1.0 RTL and flow (the same DEF and netlist as release 1.0's build) and signed
-it off as `nyasa_aoc`, applied the ECO and signed the result off as
-`nyasa_aoc_test_hold`, both with SIGNOFF PASS, then ran the project's own
-checks on it and wrote its hand-off views (`runs/release_1_1.rst`). Later
-commits change the CI check `ci-place`, records and documents, and tidy
-four scripts without changing what they do (the ECO rerun from them gave the
-same DEF). What changed since
-1.0:
+Release 1.2 lowers the block's power on the reconstruction workload, which
+the scanner runs without pause, and replaces release 1.1 in place: the
+function, the ports, the LEF and every target of the specification are
+1.1's. It is a new implementation from RTL. Its database was built from
+commit 872a158 by one `make signoff NUM_CORES=10 SIGNOFF_MODE=--record` in a
+fresh clone with an empty `build/`, which also wrote the hand-off views and
+ran the project's own checks. That run's full sign-off step, which takes
+about two hours with the kit's extra DRC rules, was stopped and replaced by
+`signoff run --record --only` of the figure checks, which wrote
+`runs/signoff.csv` (4c59a9d), and `signoff run --release` on the same
+database (`runs/release_1_2.rst`). What changed since 1.1:
 
-- While `test_mode` is 1, a gate beside each macro holds every memory enable
-  and BIST_EN at 0, so scan shift and capture no longer read and write the
-  fifteen macros at random (47 gates, 7 buffers).
-- The BIST runs March C- a second time, reading the command memory through
-  port B and writing it through port A, so port B's decoder and outputs are
-  tested with both backgrounds in both address orders. A run takes 10,542
-  `clk` cycles at the TAP (5,406 in 1.0), and a port B failure reports bit 8
-  of `u_cmd`'s result at 1. Two registers are added, both in the scan chains.
-- The port B read of the BIST is timed from `clk` at B_BIST_CLK, through a
-  copy of the kit's macro view that has that arc (`make macro-libs`), and
-  `scan_en` is timed in shift and capture, bounded by the idle `scan_clk`
-  cycle in which the scan protocol now changes it.
-- The supply pins are TopMetal2 stubs at the north edge, reachable from the
-  chip's north-edge straps; release 1.0's pins lay inside the abstract's
-  blockage.
-- `eco/release_1_1.patch` holds the RTL and model change,
-  `flow/eco_test_hold.tcl` and `flow/eco_supply_taps.tcl` the layout change,
-  and `signoff/nyasa_aoc_test_hold.toml` its sign-off, with a `[frozen]`
-  table against the release 1.0 database and equivalence with the patched
-  RTL's own synthesis.
+- The clock tree is built without dummy loads, in 60 um clusters, and its
+  leaf buffers and the level above them are sized down to their loads
+  (`flow/clock_sizing.tcl`). The leaves of release 1.1 were all
+  `sg13g2_buf_16`, whose 17 fF input is as large as the five or six clock
+  pins that each drove.
+- Clock gates, through the existing `clock_gate` wrapper with `scan_en` as
+  test enable, on register groups that idle for most of a frame: each lane's
+  multiplier operands, partial products and product (one gate per stage,
+  opened by the valid at its input), the index unit's skid queue and read
+  stage, each channel's host read data, the AHB write and read data, and
+  every BIST collar's result registers (177 gates against 132).
+- The ECO rounds also size up the `scan_en` repeaters on its latest path and
+  put a delay cell ahead of each mirror output buffer, which sign-off's scan
+  modes need (`flow/eco_test_paths.tcl`), and buffer a slew miss whose
+  driver has no stronger size.
+- The north-edge supply pins of 1.1 are made by the flow
+  (`flow/supply_taps.tcl`), and release 1.1's RTL is `rtl/` itself.
+- New checks: the lockstep test against release 1.1's RTL
+  (`tests/lockstep`), the LEF against 1.1's (`flow/check_lef.py`), each
+  Liberty model against flat timing (`flow/compare_views.tcl`), DC
+  electromigration of the grid (`flow/check_em.py`), the power and area
+  targets (`flow/check_power.py`), and a workload power estimate of a
+  database before routing (`flow/power_estimate.sh`).
+
+The table gives the power of both releases by part, in mW, from sign-off's
+power check at the typical corner on each final database: the reconstruction
+workload in `func` and the all-bank BIST in `bist` (`runs/power_baseline.rst`
+for 1.1, `runs/release_1_2.rst` for 1.2, with the sums by unit).
+
+| Part | Reconstruction 1.1 | Reconstruction 1.2 | Change | BIST 1.1 | BIST 1.2 | Change |
+|---|---:|---:|---:|---:|---:|---:|
+| Total | 82.379 | 58.470 | -29.0% | 115.815 | 88.124 | -23.9% |
+| Clock network | 33.133 | 13.904 | -58.0% | 34.068 | 13.227 | -61.2% |
+| Sequential | 25.210 | 20.427 | -19.0% | 20.284 | 13.379 | -34.0% |
+| Combinational | 6.925 | 7.028 | +1.5% | 0.543 | 0.598 | +10.2% |
+| Macros | 17.111 | 17.110 | -0.0% | 60.920 | 60.920 | -0.0% |
+| Internal | 65.893 | 45.761 | -30.6% | 104.313 | 80.930 | -22.4% |
+| Switching | 16.465 | 12.689 | -22.9% | 11.481 | 7.175 | -37.5% |
+| Leakage | 0.022 | 0.019 | -10.6% | 0.021 | 0.019 | -10.7% |
+
+By unit, from `flow/power_units.py`, in mW (rows add up to each run's
+total; a cell on a clock net counts to the clock network):
+
+| Unit | Reconstruction 1.1 | Reconstruction 1.2 | Change (%) | BIST 1.1 | BIST 1.2 | Change (%) |
+|---|---:|---:|---:|---:|---:|---:|
+| Clock network | 33.133 | 13.904 | -58.0 | 34.068 | 13.227 | -61.2 |
+| Lanes, total | 20.593 | 17.967 | -12.8 | 10.167 | 5.151 | -49.3 |
+| Bank macros | 16.712 | 16.712 | -0.0 | 58.771 | 58.771 | -0.0 |
+| Bank logic and capture registers | 3.228 | 3.294 | +2.0 | 2.613 | 2.605 | -0.3 |
+| Channels | 1.097 | 0.721 | -34.3 | 0.838 | 0.498 | -40.6 |
+| Index unit | 1.010 | 0.376 | -62.8 | 1.074 | 0.402 | -62.6 |
+| Slope queue and slope unit | 0.083 | 0.083 | +0.2 | 0.053 | 0.052 | -1.1 |
+| Sequencer | 0.765 | 0.769 | +0.5 | 0.789 | 0.781 | -1.1 |
+| Output unit | 1.263 | 1.252 | -0.9 | 1.311 | 1.299 | -0.9 |
+| Streamer | 0.072 | 0.071 | -0.6 | 0.074 | 0.073 | -1.0 |
+| AHB slave | 0.800 | 0.500 | -37.5 | 0.619 | 0.284 | -54.2 |
+| BIST engine, requests, collars | 1.787 | 0.999 | -44.1 | 1.847 | 1.395 | -24.5 |
+| TAP | 0.174 | 0.173 | -0.9 | 0.177 | 0.175 | -1.0 |
+| Map, reference, command macros | 0.399 | 0.399 | -0.0 | 2.150 | 2.150 | -0.0 |
+| Map, reference, command logic | 0.376 | 0.374 | -0.7 | 0.394 | 0.399 | +1.1 |
+| Centroid link | 0.185 | 0.183 | -1.2 | 0.202 | 0.200 | -1.0 |
+| Hop registers | 0.210 | 0.207 | -1.3 | 0.208 | 0.206 | -0.9 |
+| Crossings and resets | 0.490 | 0.488 | -0.5 | 0.459 | 0.458 | -0.2 |
+| Total | 82.379 | 58.470 | -29.0 | 115.815 | 88.124 | -23.9 |
+
+Release 1.1 is rebuilt and signed off from its own commit:
+`git checkout 2425aec && make signoff` in a fresh clone with an empty
+`build/`.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure that
-release 1.1's run measured on its database, unless another run is named. The
-development run r11f of the same commit's scripts gave the same DEF, netlist
-and chain file, and a GDS that KLayout finds identical, so its figures stand
-for the release database where they are used. Commits are those of this
-repository.
+The table gives each target against the figure that the release 1.2 run
+measured on its database, unless another run is named. Commits are those of
+this repository.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.114 ns in `func` and `bist`; +0.565 ns in `shift` and `capture` (`scan_en` to a lane clock gate) | release 1.1, 2425aec |
-| Hold, every mode and corner | WNS >= 0 | +0.030 ns at fast in `shift` and `capture` (`mir_data[10]`); +0.057 ns in `func` and `bist` | release 1.1, 2425aec |
-| Recovery, removal, output setup and hold in every mode | WNS >= 0 | met | release 1.1, 2425aec |
-| Pixel clock, TCK | 20 ns, 50 ns | met | release 1.1, 2425aec |
-| BIST read of every macro, timed from `clk` in `bist` | clk path, slack >= 0 | met, worst +0.114 ns (bank 8 into its host capture); port B of `u_cmd` +1.893 ns setup, +4.914 ns hold | release 1.1, `make check-bist-reads` |
-| Loop latency | <= 150 cycles | 114 cycles | bench `test=workload`, patched RTL |
-| Commit period, back-to-back frames | <= 3,222 cycles at 8 lanes | 3,178 cycles | bench `test=workload`, patched RTL |
-| Cells (specification's estimate) | about 31,000 | 38,263 without ABC buffers in the patched RTL's synthesis (47,739 with); 83 cells added to the layout | release 1.1, 2425aec |
-| Outline | 1.6:1 from 53%, die 5.00 to 5.15 mm2 | core 2,839.20 x 1,776.60 um, die 5.138 mm2, unchanged | release 1.1, 2425aec |
-| Macros in test mode | held | every word of the fifteen macros kept through four loads and three captures of random scan data, no BIST_EN change with an enable high; release 1.0 fails both | release 1.1, `tests/gatesim --only hold`; RTL `tests/test_hold` |
-| Scan chains | 8, within one flop | 8 chains of 1,163 and 1,164 registers, 4 lockup latches; every chain shifts as listed on the routed netlist | release 1.1, `tests/gatesim` |
-| BIST of all macros | within 50,000 cycles | 10,542 cycles on the routed netlist, every macro passes; a stuck cell in a macro of each type, and four port B faults, each reported at the address that the March order gives | release 1.1, `tests/gatesim` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | 17 of 17 bench items on the patched RTL; coverage and both mutant bars pass | release 1.1, 2425aec |
-| Clock-pin slew, port skew | 150 ps; 0.5, 0.6 and 1.5 ns | met (sign-off's clock checks, 32 of 32) | release 1.1, 2425aec |
-| Slew, capacitance, fanout | Liberty's limits | met at every corner | release 1.1, 2425aec |
-| Hold buffers | < 10% of cell area | 2.87% | release 1.1, `flow/check_layout.tcl` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | release 1.1, `flow/check_layout.tcl` |
-| Routing, antennas, LVS, equivalence, frozen | clean; no start cell moved | pass; 0 cells moved, removed or resized, 83 added, 369 nets rerouted | release 1.1, 2425aec |
-| Static IR drop | <= 1.6% at the heavier workload | 0.54% (6.5 mV, VSS; VDD 0.49%) at all-bank BIST, 115.8 mW, fed at the twelve north-edge pins; the BIST workload spends longer on the macros with the second pass (97.3 mW in 1.0) | release 1.1, 2425aec |
-| Crossings | every crossing a listed scheme | met | release 1.1, 2425aec |
-| DRC | clean | no marker in the kit's main rules (release run) or its extra rules (full sign-off of the identical layout r11f); density not checked | release 1.1, 2425aec |
-| Goals, record | die area, bench figures, ECO size; within 2% of `runs/signoff.csv` | all seven goals pass; all 17 record items within 2% | release 1.1, 2425aec |
+| Reconstruction power (typical, `test=workload` in `func`) | at least 20% below 1.1's 82.379 mW, so at most 65.903 | 58.470 mW (-29.0%) | release 1.2, `make power-workload`, 872a158 |
+| Clock network power, same run | at least 30% below 1.1's 33.133 mW, so at most 23.193 | 13.904 mW (-58.0%) | release 1.2, 872a158 |
+| BIST power (sign-off's IR workload) | not above 1.1's 115.815 mW | 88.124 mW (-23.9%) | release 1.2 sign-off |
+| Static IR drop | <= 1.6% at the heavier workload | 0.39% (4.7 mV) at all-bank BIST, fed at the twelve north-edge pins | release 1.2 sign-off |
+| Sign-off, every mode and corner | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed (frozen, rebuilt, levels, faults do not apply) | release 1.2 sign-off, 4c59a9d on the database of 872a158 |
+| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.144 ns in `func` and `bist`; +1.000 ns in `shift` and `capture` | release 1.2 sign-off |
+| Hold, every mode and corner | WNS >= 0 | +0.059 ns at fast in every mode | release 1.2 sign-off |
+| Frame period, latency | 3,178 and 114 cycles, as 1.1 | 3,178 and 114 cycles | release 1.2 sign-off (bench) |
+| Routed standard-cell area | not above 1.1's 1,119,679 um2 | 1,057,383 um2 (-5.6%) | release 1.2 sign-off |
+| LEF | equal to 1.1's | equal: size, 174 pins and their shapes, 20 obstruction shapes | release 1.2, `make check-lef` |
+| Liberty views against flat timing | reported | every setup, hold, latest clock-to-output, clock and capacitance figure within 1 ps at each corner; the single clock-to-output table is up to 2.8 ps later than the earliest flat change | release 1.2, `make compare-views` |
+| Function against 1.1 | identical outputs | lockstep with the 1.1 RTL: 345,538 cycles, 100 frames, 4 BIST runs, 53 resets, no difference; fails with one gate enable broken | `make lockstep`, `make lockstep-case` |
+| Bench, coverage, mutants | pass, 90%, bars | 17 of 17; lines 98.1%, branches 96.1%; mutants 86.7% and 80.0% of control | release 1.2 sign-off |
+| Scan chains | 8, within one flop | 8 chains of 1,163 and 1,164 registers, 4 lockup latches | release 1.2, `flow/check_layout.tcl` |
+| Scan shift on the routed netlist | every chain shifts as listed | without delays: all 8 chains; with typical routed delays: chain 3 one cycle short, FAIL (cause open) | release 1.2, `make gatesim-layout`, `make gatesim-timing` |
+| BIST of all macros through the TAP | within 50,000 cycles | 10,542 cycles on the routed netlist, every macro passes; stuck cells and four port B faults each reported at their address | release 1.2, `tests/gatesim` |
+| Macros held in test mode | held | every word kept through a scan test, on the RTL and the routed netlist | release 1.2, `make test-hold`, `make gatesim-hold` |
+| BIST read of every macro from `clk` in `bist` | clk path, slack >= 0 | met, worst +0.264 ns setup (bank 6 into its host capture); every read a clk path with propagated latency | release 1.2, `make check-bist-reads` |
+| Hold buffers | < 10% of cell area | 4.21% (1.1: 2.87%) | release 1.2, `flow/check_layout.tcl` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | release 1.2, `flow/check_layout.tcl` |
+| Grid current density at 125 C | process specification limits, derated from 105 C | met, worst 0.47 of the limit (Metal1 in cell pins), 0.11 on TopMetal2 and 0.06 at the supply pins; the 125 C limits rest on an assumed derating (estimate) | release 1.2, `make check-em` |
+| `clk` tree (specification 6.4) | mean insertion <= 2.8 ns, macro pins within 0.3 ns of the register mean, slow corner | mean 2.820 ns; macro pins 0.546 ns before to 0.237 ns after the mean: both missed | release 1.2, `flow/check_layout.tcl` |
+| Clock-pin slew, port skew | 150 ps at typical; 0.5, 0.6 and 1.5 ns | met (sign-off's clock checks, 32 of 32) | release 1.2 sign-off |
+| Routing, antennas, DRC, LVS, equivalence, crossings | clean | pass; DRC of the kit's main rules (the release run leaves out its extra rules) | release 1.2 sign-off |
+| Record | within 2% of `runs/signoff.csv` | 17 of 17 | release 1.2 sign-off |
 
 ## Status
 
-Release 1.1 is signed off. In the clean-checkout run of 2425aec,
-`signoff run --release` gave SIGNOFF PASS for `nyasa_aoc_test_hold` on the
-ECO database (31 passed; rebuilt, levels and faults do not apply), with
-every check that applies passing in `func`, `shift`, `capture` and `bist` at
-every corner, and SIGNOFF PASS for `nyasa_aoc` on the rebuilt release 1.0
-database (30 passed). `signoff/pending` is empty, and the bench has no
-pending list. The own checks passed on the same database: the reset simulation, the layout targets, scan
-shift and BIST on the routed netlist without delays and with typical routed
-delays, the stuck-cell and port B fault runs, the test-mode hold test on the
-RTL and the netlist, and the BIST read check. The run took 2 hours 34
-minutes.
-The release run's sign-off leaves out the kit's extra DRC rules, as
-sign-off does for a release of this size, so the full non-release sign-off
-of the identical layout r11f ran them, and passed every check (SIGNOFF
-PASS, 31 passed). Both levels' figures are recorded in `runs/signoff.csv` by
-sign-off's own `--record` runs, and the release run's figures lie within 2%
-of them.
+Release 1.2 is signed off on its database: `signoff run --release` gave
+SIGNOFF PASS for `nyasa_aoc` (30 passed), with every check that applies
+passing in `func`, `shift`, `capture` and `bist` at every corner, and every
+figure within 2% of the record that sign-off wrote on the same database. The
+clean-checkout `make signoff` of 872a158 did not itself end in that verdict:
+its sign-off step was a full `--record` run, which was stopped because the
+kit's extra DRC rules take about two hours on this block, and the record and
+the release sign-off were then run by hand on its database
+(`runs/release_1_2.rst` section 4). `signoff/pending` is empty, and `tb/`
+has no pending list. Every power and area target of
+release 1.2 is met (`make power-targets`).
+
+The own checks on the release database passed but one: the reset
+simulation, the layout targets, scan shift and BIST on the routed netlist,
+the stuck-cell and port B fault runs, the test-mode hold test on the RTL and
+the netlist, the BIST read check, the lockstep test, the LEF comparison, the
+Liberty comparison at three corners, the electromigration check and the
+power targets passed, each failing case included. The scan shift run with
+typical routed delays (`make gatesim-timing`, Icarus with SDF) FAILS on
+chain 3, whose output follows `scan_in[3]` after 1,162 shift cycles where
+the chain file gives 1,163 (612 of 1,181 bits wrong), as it did on the
+development layout. The BIST and stuck-cell runs with the same delays pass,
+the run without delays shifts all eight chains, and sign-off's hold in
+`shift` is +0.126 ns at typical and +0.059 ns at fast, so a race in the
+simulation is likely (the run leaves out the conditional arcs, timing checks
+and macro wires that Icarus cannot annotate), but the register was not found
+and the cause is open.
 
 Open, and written down in `doc/integration.rst` section 8:
 
-- No scan patterns were generated and no fault coverage was measured. The
-  gates that hold the macros, and the port B pass logic, feed only macro
-  pins, which no scan register observes.
-- The hand-off views were not checked against the layout or against flat
-  timing by any tool, electromigration was not checked, and the gate-level
-  runs with delays leave out timing checks and some wire delays.
-- The kit's density rules were not run; the block is delivered without
-  fill.
+- The scan shift run with typical delays fails on chain 3, as above.
+- The `clk` tree misses two targets of specification 6.4 at the slow corner:
+  its mean insertion delay is 2.820 ns against 2.8 ns (1.1: 2.733 ns), and
+  the earliest macro clock pin arrives 0.546 ns before the register mean
+  against 0.3 ns. The gated branches arrive about 0.2 ns after the
+  free-running ones, since the tree builder balances gated branches only
+  coarsely, and the macro clock trim shortens late macro paths only. Sign-off
+  timing passes in every mode, and repair added 1,580 hold buffers at the
+  tree against 1,185 in 1.1 (4.21% of the cell area against 2.87%).
+- The kit's extra DRC rules ran on the third-round database of the
+  development run (no marker), not on the release database, whose layout
+  differs from it by the ECO's `scan_en` repeaters and mirror delay cells.
+- No scan patterns were generated and no fault coverage was measured. A
+  hold mux stays behind the gates of the skid queue's second entry and of
+  the collars, whose select faults capture cannot observe.
+- The electromigration limits at 125 C rest on an assumed derating of the
+  specification's 105 C figures; signal wires and rms currents were not
+  checked; the kit's density rules were not run (the block is delivered
+  without fill).
+- Mutant survivors include a widened gate enable (the `!rst_n` term of the
+  channel read gate inverted), which changes only power and which no
+  testbench run can see.
 
-The RTL of release 1.0 is frozen at commit 583a99c with `LANES` = 8; release
-1.1 changes it only through `eco/release_1_1.patch`. The synthesized netlist
-of release 1.0 has 38,284 cells and 733,725 um2 without the ABC buffers
-(9,304 registers), and the fifteen macros 1,936,365 um2. At 53% starting
-utilization and 1.6:1 they give a core of 2,839.20 x 1,776.60 um and a die of
-2,859.36 x 1,796.76 um (5.138 mm2).
+The RTL of release 1.1 (release 1.0's with its patch) is in `rtl/`, and
+release 1.2 adds the clock gates to it; `tests/fixtures/release_1_1` keeps
+1.1's RTL for the lockstep test. The synthesized netlist of release 1.2 has
+38,165 cells without the ABC buffers (9,306 registers) and 47,459 with them.
+The outline is 1.1's: core 2,839.20 x 1,776.60 um, die 2,859.36 x
+1,796.76 um (5.138 mm2).
+
+## Release 1.1
+
+Release 1.1 is release 1.0's layout with one production-test ECO, built from
+commit 2425aec and signed off with SIGNOFF PASS at both its levels
+(`runs/release_1_1.rst`): the macros are held off in test mode, the BIST
+tests port B of the command memory in a second March pass, the port B read
+and `scan_en` are timed, and the supply pins reach the north edge. Its
+power was 82.4 mW on the reconstruction workload and 115.8 mW on the BIST
+workload (`runs/power_baseline.rst`).
 
 ## Release 1.0
 
