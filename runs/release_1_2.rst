@@ -211,10 +211,14 @@ routed delays failed on chain 3 as on dev2:
 The BIST and stuck-cell runs with the same delays passed. Sign-off's hold in
 ``shift`` is +0.126 ns at typical and +0.059 ns at fast on every path, and
 the run without delays shifts every chain, so one register of chain 3 races
-in the simulation only. Icarus leaves out the conditional arcs, the timing
-checks and the wires at the macro pins, but which register races, and why
-only from release 1.2 on, was not found. The make run ended with an error
-for this check and for the four that it ran again.
+in the simulation only. Sign-off's timing of the release database in
+``shift`` at the typical corner gives every scan input of chain 3 at least
+0.130 ns of hold slack (``u_lane[1]`` entry 10 into entry 7; the next are
+bank capture registers behind their delayed gates at 0.133 to 0.142 ns).
+Icarus leaves out the conditional arcs, the timing checks and the wires at
+the macro pins, but which register races, and why only from release 1.2 on,
+was not found. The make run ended with an error for this check and for the
+four that it ran again.
 
 5. Power
 --------
