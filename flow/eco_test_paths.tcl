@@ -9,18 +9,10 @@
 # (-0.94 ns), and mir_data[14] left the block 13 ps too early for its hold
 # at the fast corner. Both edits are idempotent, so that a second round
 # changes nothing that the first has mended, and eco.tcl routes the nets of
-# the new and resized cells again.
+# the new and resized cells again. clock_fix_driver comes from
+# clock_fixes.tcl, which eco.tcl sources first.
 
 set test_block [ord::get_db_block]
-
-proc eco_test_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
 
 proc eco_test_is_repeater {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
@@ -95,7 +87,7 @@ for {set round 0} {$round < 200} {incr round} {
     set inst [$test_block findInst [file dirname $worst]]
     set net [[$inst findITerm [file tail $worst]] getNet]
     while {1} {
-        set driver [eco_test_driver $net]
+        set driver [clock_fix_driver $net]
         if {$driver eq "NULL" || ![eco_test_is_repeater $driver]} break
         set master [[$driver getMaster] getName]
         if {[dict exists $upsizes $master]} {
@@ -123,19 +115,18 @@ puts [format "eco_test_paths: scan_en reaches %d pins, latest %.3f ns after the 
 # 0.19 ns early at the fast corner. A delay cell between each mirror register
 # and its output buffer covers that, and the 9 ns output budget of pix_clk
 # leaves room for it.
-set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set unit  [$test_block getDbUnitsPerMicron]
 set added 0
 foreach bterm [$test_block getBTerms] {
     if {![string match mir_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
     set name "eco_hold_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
     if {[$test_block findInst $name] ne "NULL"} continue
-    set port_buffer [eco_test_driver [$bterm getNet]]
+    set port_buffer [clock_fix_driver [$bterm getNet]]
     if {$port_buffer eq "NULL" || ![eco_test_is_repeater $port_buffer]} {
         error "eco_test_paths: [$bterm getName] is not driven by a buffer"
     }
     set input [$port_buffer findITerm A]
     lassign [$port_buffer getLocation] x y
-    set unit [$test_block getDbUnitsPerMicron]
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[$input getNet] getName] \
         -load_pins [list "[$port_buffer getName]/A"] \
         -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
