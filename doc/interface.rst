@@ -190,10 +190,12 @@ The crossings are listed below.
 A centroid is transferred at a rising edge of ``clk`` at which ``cen_valid``
 and ``cen_ready`` are both high. The sender must hold ``cen_index``,
 ``cen_x`` and ``cen_y`` stable while ``cen_valid`` is high and ``cen_ready`` is
-low, and must not make ``cen_valid`` depend on ``cen_ready``. ``cen_ready`` is
-low in reset, while CTRL.run is 0, while a BIST run is active, and whenever
-the work that has been accepted but not done exceeds the throttle bound
-(section 4.4).
+low, and must not make ``cen_valid`` depend on ``cen_ready``. ``cen_valid``
+stays high until the transfer. ``cen_ready`` is low in reset, while CTRL.run
+is 0, while a BIST run is active, and whenever the work that has been
+accepted but not done exceeds the throttle bound (section 4.4). ``cen_ready``
+can also be low in other cycles, such as every other cycle under the tight
+bound of section 4.4 and while the host accesses the map or references.
 
 4.2 Frames
 ----------
@@ -232,13 +234,14 @@ A valid subaperture costs ``192 / LANES`` cycles of MAC work, 24 at 8
 lanes. ``cen_ready`` is throttled on the work that has been accepted but not
 done, in which a lenslet whose validity is not yet known counts as one
 subaperture. In mid-frame up to eight subapertures may be owed, so that runs
-of dropped lenslets do not starve the lanes. Once the last accepted index is
-251 or higher, the bound is tighter, which sets the latency below: at 8 lanes
-no subaperture may be owed besides the one being accepted, and at 12 lanes
-one.
+of dropped lenslets do not starve the lanes. The bound is tighter for every
+lenslet accepted two or more cycles after the acceptance of an index of 251
+or higher, which sets the latency below: at 8 lanes no subaperture may be
+owed besides the one being accepted, and at 12 lanes one.
 
-The performance figures below hold for complete frames without contention,
-that is without AHB accesses to the macros, BIST runs or resets.
+The performance figures below hold for frames of all 256 lenslets that follow
+such a frame, without contention, that is without AHB accesses to the macros,
+BIST runs or resets.
 
 .. table:: Performance at 8 lanes
 
@@ -249,7 +252,7 @@ that is without AHB accesses to the macros, BIST runs or resets.
                                                                lenslet 255, to the edge after which
                                                                ``irq`` is first seen high
    commit period, back-to-back frames of        3,222 cycles   between successive rises of ``irq``
-   128 valid subapertures
+   128 valid subapertures in a circular pupil
    ============================================ ============== =====================================
 
 5 Reconstruction and commands
@@ -298,7 +301,8 @@ been streamed, and whether a stream is outstanding. The rules are given below.
    Event                                 Outcome
    ===================================== ===========================================================
    drain starts, no stream outstanding   The set is written into the half that does not hold the
-                                         newest committed set.
+                                         newest committed set. After ``rst_n`` or a BIST run the
+                                         first set is written into half 1.
    drain starts, a stream outstanding    The set is written into the half that is not being
                                          streamed. An unstreamed set in that half is lost, since
                                          the newer set replaces it.
@@ -322,9 +326,10 @@ the ``pix_clk`` domain leaves reset counts as a line sync. A line sync that arri
 the streamer is idle is sent to ``clk`` as a request, and is remembered until
 it can be sent. On a grant, the streamer sends the 96 commands of the granted
 half in actuator order, one a cycle, with ``mir_valid`` high for exactly 96
-consecutive cycles. The first word follows the line sync by at most 24
-periods of ``pix_clk`` when an unstreamed set exists. ``mir_data`` is 0 while
-``mir_valid`` is low.
+consecutive cycles. A line sync that arrives while the streamer waits for a
+grant is remembered, and its request is sent after that stream. The first
+word follows the line sync by at most 24 periods of ``pix_clk`` when an
+unstreamed set exists. ``mir_data`` is 0 while ``mir_valid`` is low.
 
 7 AHB-Lite slave
 ================
@@ -342,11 +347,9 @@ because the read data is registered before ``hrdata``. Macro writes take one
 wait state, map and reference reads three and matrix bank reads five, plus
 any contention wait (section 7.3). A bank read takes two more than a map
 read because its request and its data each pass one more register on the
-way across the bank array. A macro write completes on the bus before it
-reaches the macro, but every later access to the same macro passes the same
-request register after it, so a read that follows a write always returns the
-written word. A contention wait is taken by the transfer that meets the
-lanes, before its request is issued.
+way across the bank array. A read returns the value of every write that
+completed before it, to a register or a macro. A contention wait is taken
+by the transfer that meets the lanes, before its request is issued.
 
 7.2 Memory map
 --------------
@@ -388,8 +391,9 @@ Where requests meet on one resource, the outcome is given below.
                                          holds. A write of a coefficient during a frame is used by the
                                          reads that follow it, and which reads those are is free.
    AHB and the index unit on the map     AHB goes first and the lookup is held one cycle. A write
-   or the references                     applies to lookups issued after it; for lenslets in flight
-                                         the order is free. Results are otherwise unaffected.
+   or the references                     applies to every lenslet accepted after the write completes
+                                         on the bus; for lenslets accepted earlier the order is
+                                         free. Results are otherwise unaffected.
    AHB write of SHIFT during a frame     Applies from the next frame. A write that completes in the
                                          cycle of the frame's first acceptance has a free order.
    AHB write of GAIN during a frame      Section 5.1.
@@ -426,8 +430,11 @@ Writes to read-only registers are ignored with an OKAY response.
    ======== ======== ====== ============ =======================================================
 
 STATUS.stream_busy is synchronized from ``pix_clk`` and lags the stream by up
-to three ``clk`` cycles. STATUS.frame_open is 1 from the acceptance of a
-frame's first lenslet until its commit. A W1C write that meets a setting
+to three ``clk`` cycles. STATUS.frame_open is 1 from the edge after the
+acceptance of a frame's first lenslet until the edge of its commit.
+STATUS.commit, STATUS.half and FRAMES change at the edge of the commit, at
+which ``irq`` rises when CTRL.irq_en is 1, and STATUS.seq_error is set at the
+edge after the acceptance that causes it. A W1C write that meets a setting
 event in the same cycle leaves the bit set.
 
 8 Memory BIST
@@ -507,12 +514,12 @@ every memory enable low for two cycles, raises BIST_EN, waits two more cycles
 and runs the elements of section 8.1. At the end it holds every BIST enable
 low for two cycles and lowers BIST_EN. One cycle later it sets done and
 releases the functional logic, which starts as after ``rst_n`` except that the
-registers keep their values. Its first memory enable reaches the pins two
-cycles after the fall of BIST_EN. No memory enable is high in the cycle before or
-the cycle after a change of BIST_EN at the macro pins. With no stream
-outstanding, done rises 10,505 ``clk`` cycles after the start is accepted.
-While the run is active, STATUS.bist_active reads 1 over AHB-Lite and
-``cen_ready`` is low.
+registers keep their values and STATUS.frame_open reads 0. Its first memory
+enable reaches the pins two cycles after the fall of BIST_EN. No memory
+enable is high in the cycle before or the cycle after a change of BIST_EN at
+the macro pins. With no stream outstanding, done rises 10,505 ``clk`` cycles
+after the start is accepted. While the run is active, STATUS.bist_active
+reads 1 over AHB-Lite and ``cen_ready`` is low.
 
 A start that reaches the engine while a run is active is ignored. A start
 after a run clears done, pass and every result at once and begins a new run
@@ -919,7 +926,7 @@ A scan test proceeds as below.
    ``rst_n`` to 0, which clears every register while ``test_mode`` is 1. Then
    set ``test_mode`` to 0 with every clock low, and apply ``rst_n``,
    ``pix_rst_n`` and ``trst_n`` as in section 3.2 before the functional
-   clocks start.
+   clocks start. The macro contents are kept.
 
 ``scan_en`` reaches 9,306 scan multiplexer selects and 177 clock-gate test
 enables through a buffer tree, whose repeaters on the latest paths are sized
