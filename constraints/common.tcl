@@ -206,9 +206,10 @@ if {$sdc_mode in {shift capture}} {
 }
 
 if {$sdc_mode eq "flow"} {
-    # scan_en changes only with idle scan_clk cycles around each capture, and
-    # sign-off holds it by case analysis in every mode. Its setup to the
-    # falling-edge TAP registers (2 ns after the 40% budget) is not repaired.
+    # scan_en changes only with idle scan_clk cycles around each capture.
+    # Sign-off holds it by case analysis in func and bist, and bounds it by
+    # 12 ns in shift and capture (above). Its setup to the falling-edge TAP
+    # registers (2 ns after the 40% budget) is not repaired.
     set_false_path -setup -from [get_ports scan_en]
 
     # test_mode is set before any test and held through it, and sign-off holds

@@ -27,6 +27,7 @@ module cdc_handshake #(
 
   logic ack_seen;
   logic ready_seen;
+  logic ready_sync_rst_n;
   logic take;
 
   sync_bit u_ack_sync (
@@ -36,9 +37,15 @@ module cdc_handshake #(
     .q     (ack_seen)
   );
 
+  // The receiver reset also clears the ready synchronizer, at once, so that
+  // the sender never takes an event on a ready level that the reset has
+  // already withdrawn, even while src_clk is stopped. Its release is safe
+  // because ready is then low.
+  assign ready_sync_rst_n = src_rst_n & dst_rst_n;
+
   sync_bit u_ready_sync (
     .clk   (src_clk),
-    .rst_n (src_rst_n),
+    .rst_n (ready_sync_rst_n),
     .d     (ready_q),
     .q     (ready_seen)
   );

@@ -22,6 +22,8 @@ module output_unit #(
   input  logic        lsync_event,
   input  logic        done_event,
   input  logic        pix_in_reset,
+  input  logic        stream_busy,
+  input  logic        stream_busy_half,
   input  logic        grant_ready,
   output logic        grant_valid,
   output logic        grant_half,
@@ -225,6 +227,10 @@ module output_unit #(
   logic stream_d;
   logic stream_half_d;
   logic grant_pending_d;
+  logic streamed;
+  logic streamed_half;
+  logic stream_busy_q;
+  logic stream_busy_half_q;
 
   always_comb begin
     newest_half_d   = newest_half_q;
@@ -276,10 +282,15 @@ module output_unit #(
       end
     end
 
+    // A stream that outlives rst_n is known only from the streamer's busy
+    // level. Otherwise that level lies within stream_q.
+    streamed      = stream_d || (stream_busy && stream_busy_q);
+    streamed_half = stream_d ? stream_half_d : stream_busy_half_q;
+
     // Drain start picks the half that is neither streamed nor newest
     if (drain_begin) begin
       writing_d    = 1'b1;
-      write_half_d = stream_d ? !stream_half_d : !newest_half_d;
+      write_half_d = streamed ? !streamed_half : !newest_half_d;
       if (unstreamed_d && newest_half_d == write_half_d) begin
         unstreamed_d = 1'b0;
       end
@@ -319,9 +330,23 @@ module output_unit #(
     end
   end
 
+  // The streamer holds its half while busy, so the half is taken on the
+  // synchronized busy level and is valid from the cycle after it rises
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_busy_q      <= 1'b0;
+      stream_busy_half_q <= 1'b0;
+    end else begin
+      stream_busy_q <= stream_busy;
+      if (stream_busy) begin
+        stream_busy_half_q <= stream_busy_half;
+      end
+    end
+  end
+
   assign grant_valid = grant_pending_q;
   assign grant_half  = stream_half_q;
-  assign stream_idle = !stream_q;
+  assign stream_idle = !stream_q && !stream_busy;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

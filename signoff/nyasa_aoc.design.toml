@@ -49,13 +49,19 @@ reason = "four-phase handshake levels, each into a two-stage sync_bit of the oth
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_mbist.bist_active", "u_mbist.done", "u_mbist.pass", "u_streamer.busy"]
-reason = "BIST status levels read by the TAP and the streamer's busy level read by the core, each through a sync_bit; the busy level and the functional hold of the BIST engine set and clear in the same cycles, so synthesis keeps one register for both, named bist_active"
+reason = "BIST status levels read by the TAP and the streamer's busy level read by the core (STATUS, the BIST engine's wait and the drain's choice of half), each through a sync_bit; the busy level and the functional hold of the BIST engine set and clear in the same cycles, so synthesis keeps one register for both, named bist_active"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_start_cdc.hold_q", "u_grant_cdc.hold_q"]
 to     = ["u_start_cdc.dst_data", "u_grant_cdc.dst_data"]
 reason = "handshake payload, held from request to acknowledge and loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_streamer.b_addr"]
+to     = ["u_output.stream_busy_half_q"]
+reason = "half of the running stream, held by the streamer while it is busy and loaded on the synchronized busy level"
 
 [[crossing]]
 scheme = "reset"
@@ -83,7 +89,7 @@ reason = "TAP reset, released through its reset synchronizer"
 scheme = "reset"
 modes  = ["func", "bist"]
 from   = ["u_rst_sync.sync_q", "u_pix_rst_sync.sync_q", "u_trst_sync.sync_q"]
-reason = "each sender's reset also clears the request synchronizer on the far side, so that a request cut off by the reset cannot arrive after it"
+reason = "each side's reset also clears the far side's synchronizer of its handshake level, the request synchronizer by the sender's reset and the ready synchronizer by the receiver's, so that no event is taken or delivered on a level that the reset has withdrawn"
 
 [[crossing]]
 scheme = "other"
