@@ -24,7 +24,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 MODES    = func bist shift capture
 
 .PHONY: all synth floorplan place cts grt route finish views ci-place check-floorplan \
-        report-place eco macro-libs picture clean-flow bench ci-bench ci-early ci signoff ci-test-hold reset-sim check-layout \
+        report-place eco macro-libs picture clean-flow bench ci-bench ci-early ci signoff ci-test-hold reset-sim reset-crossing check-layout \
         gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults check-bist-reads own-checks \
         check-em check-em-case power-workload power-targets power-targets-case lockstep lockstep-case power-estimate \
         check-lef check-lef-case compare-views FORCE
@@ -299,7 +299,7 @@ lockstep-case:
 	  echo "FAIL lockstep-case: the test passes with a gate enable broken"; exit 1; fi
 	grep -m1 -i "mismatch\|FAIL" build/tests/lockstep_case.log
 
-ci: ci-bench reset-sim ci-place ci-early ci-test-hold lockstep lockstep-case check-lef-case power-targets-case
+ci: ci-bench reset-sim reset-crossing ci-place ci-early ci-test-hold lockstep lockstep-case check-lef-case power-targets-case
 
 # ------------------------------------------------------------------------------
 # The project's own checks of the final layout
@@ -309,6 +309,13 @@ RESET_DESIGN ?= design.json
 
 reset-sim:
 	tests/reset/run.sh --design $(RESET_DESIGN)
+
+# rst_n against the pix_clk and tck domains: BIST starts, a stream that runs
+# on, and a frame right after the reset (Icarus)
+CROSSING_RTL ?= rtl
+
+reset-crossing:
+	tests/reset/crossing.sh --rtl $(CROSSING_RTL)
 
 # Outline, pins, chains, clock latency, hold-buffer area and TopMetal2 spacing
 OWN_ODB  ?= $(RESULTS)/6_final.odb
@@ -426,7 +433,7 @@ compare-views:
 	  sed -n '/^compare_views\|^FAIL\|^Error/,$$p' $(OWN_LOGS)/7_compare_views_$$corner.log; \
 	done; exit $$status
 
-own-checks: reset-sim check-layout gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults \
+own-checks: reset-sim reset-crossing check-layout gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults \
             check-bist-reads check-em check-em-case power-targets power-targets-case lockstep lockstep-case \
             check-lef check-lef-case compare-views
 

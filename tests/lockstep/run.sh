@@ -11,6 +11,8 @@ usage: tests/lockstep/run.sh [options]
   --rtl DIR            RTL under test (default rtl)
   --ref DIR            reference RTL (default tests/fixtures/release_1_1/rtl)
   --patch FILE         patch applied to a copy of the RTL under test, paths as rtl/FILE
+  --ref-patch FILE     patch applied to the copy of the reference, or none
+                       (default tests/cases/reference_reset_mends.patch)
   --seed N             seed of the traffic, 1 or more (default 1)
   --cycles N           clk cycles of random traffic in Verilator (default 300000)
   --icarus-cycles N    clk cycles of random traffic in Icarus (default 8000)
@@ -33,6 +35,7 @@ cd "$(dirname "$0")/../.."
 rtl=rtl
 ref=tests/fixtures/release_1_1/rtl
 patch_file=""
+ref_patch=tests/cases/reference_reset_mends.patch
 seed=1
 cycles=300000
 icarus_cycles=8000
@@ -43,6 +46,7 @@ while [ $# -gt 0 ]; do
         --rtl)           rtl=$(from_caller "$2"); shift 2 ;;
         --ref)           ref=$(from_caller "$2"); shift 2 ;;
         --patch)         patch_file=$(from_caller "$2"); shift 2 ;;
+        --ref-patch)     ref_patch=$2; [ "$2" = none ] || ref_patch=$(from_caller "$2"); shift 2 ;;
         --seed)          seed=$2; shift 2 ;;
         --cycles)        cycles=$2; shift 2 ;;
         --icarus-cycles) icarus_cycles=$2; shift 2 ;;
@@ -84,6 +88,9 @@ done
 if [ -n "$patch_file" ] && [ ! -f "$patch_file" ]; then
     fail "patch $patch_file is missing"
 fi
+if [ "$ref_patch" != none ] && [ ! -f "$ref_patch" ]; then
+    fail "reference patch $ref_patch is missing"
+fi
 
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -116,11 +123,18 @@ if [ -n "$patch_file" ]; then
 fi
 
 # ----------------------------------------------------------------------------
-# Reference RTL, every module and package renamed
+# Reference RTL, with the reset-crossing mends, every module and package renamed
 # ----------------------------------------------------------------------------
 # The two copies define the same names, so every name that a reference file
 # defines takes the prefix ref_, as a whole word, wherever it appears there.
 cp -r "$ref" "$work/ref/rtl"
+if [ "$ref_patch" != none ]; then
+    if ! patch -p1 --batch --fuzz=0 -d "$work/ref" < "$ref_patch" > "$work/ref_patch.log" 2>&1; then
+        cat "$work/ref_patch.log"
+        fail "reference patch $ref_patch does not apply to $ref"
+    fi
+    echo "INFO patched $ref with $ref_patch"
+fi
 names=$(sed -nE 's/^[[:space:]]*(module|package|interface)[[:space:]]+([A-Za-z_][A-Za-z0-9_$]*).*/\2/p' \
         "$work"/ref/rtl/*.sv | sort -u)
 [ -n "$names" ] || fail "no module found in $ref"
@@ -256,6 +270,8 @@ for simulator in $simulators; do
     fi
 done
 
-echo "$verdict lockstep $rtl${patch_file:+ patched with $patch_file} against $ref, seed $seed:" \
+reference=$ref
+[ "$ref_patch" = none ] || reference="$ref patched with $ref_patch"
+echo "$verdict lockstep $rtl${patch_file:+ patched with $patch_file} against $reference, seed $seed:" \
      "$cycles_total clk cycles compared, $frames_total frames, $bist_total BIST runs, $resets_total resets"
 [ "$verdict" = PASS ]
