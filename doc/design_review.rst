@@ -60,11 +60,16 @@ Bench runs are named by their plusargs (``test=NAME``) in ``tb/nyasa_aoc_tb.sv``
      - Every crossing is a four-phase handshake with a receiver ready level.
        The receiver arms only after it has seen the request low, and a
        receiver that leaves reset with the request high acknowledges it
-       without delivering it, so the request is never withdrawn
-       (interface 3.3).
-     - ``test=resets`` with two seeds: each reset alone, at its minimum
-       length, at every cycle offset of each transfer, peer clock running
-       and stopped.
+       without delivering it, so the request is never withdrawn. The
+       receiver's reset clears the sender's ready synchronizer at once, so
+       no sender takes an event on a ready level that the reset has
+       withdrawn (interface 3.3).
+     - ``make reset-crossing`` cases A and B: a BIST start at the Update-DR
+       edge with ``rst_n`` of 16.7 to 19 ns falling 0 to 12 ns later and
+       ``tck`` running, and of 16.7 ns to 1 us with ``tck`` stopped; no run
+       may follow. ``test=resets`` with two seeds: each reset alone at its
+       minimum length at cycle offsets of each transfer, peer clock running
+       and stopped, with at most one run after a start.
    * - R5
      - An AHB access to the map or the references during a frame makes a
        held lookup load the AHB word.
@@ -146,13 +151,19 @@ Bench runs are named by their plusargs (``test=NAME``) in ``tb/nyasa_aoc_tb.sv``
      - A reset of one domain clears the other side's crossing state
        asynchronously under running logic, so two flops can disagree.
      - medium
-     - The peer reset is captured asynchronously in the local clock's
-       flops and applied through a synchronizer as a synchronous clear. The
-       request synchronizer of each handshake is still cleared directly by
-       the sender's reset, so that a request cut off by that reset cannot
-       arrive later. The flops behind it can see that clear between two
-       edges, which affects only the request that the reset cut off.
-     - ``test=resets``, peer clock running and stopped.
+     - The request synchronizer of each handshake is cleared directly by
+       the sender's reset and the ready synchronizer by the receiver's, so
+       that no event cut off by a reset is delivered or taken later. The
+       flops behind them can see that clear between two edges, which
+       affects only the event that the reset discards. ``pix_rst_n`` is
+       also captured in the ``clk`` domain and applied through a
+       synchronizer. A stream that outlives ``rst_n`` is followed through
+       the streamer's synchronized busy level, for which the BIST engine
+       waits and whose half the drain leaves alone (specification 6.3).
+     - ``make reset-crossing`` cases A to D: starts cut off by ``rst_n``
+       with ``tck`` running and stopped, and ``rst_n`` during a stream
+       followed by a BIST start or by a drain, with the stream's words
+       checked. ``test=resets``, peer clock running and stopped.
 
 2 Bank array, lane count and resets
 ===================================

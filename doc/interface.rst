@@ -105,9 +105,11 @@ fourth rising edge of ``clk`` or later. The domain's logic is in reset from the 
 to that edge. No port accepts a transfer while the logic behind it is in reset.
 
 The minimum length of each reset is given below. Every register of a domain is
-cleared asynchronously by its reset, and each peer domain captures the reset
-asynchronously, so the minimum length only has to cover the clear of the
-cells with margin. It holds whether the clocks run or not.
+cleared asynchronously by its reset, and so is every synchronizer through
+which a peer domain follows the domain's side of a crossing (section 3.3).
+No clock edge is needed while the reset is low, so the minimum length only
+has to cover the clear of the cells with margin. It holds whether the clocks
+run or not.
 
 .. table:: Reset minimum lengths
 
@@ -133,6 +135,7 @@ The effect of each reset alone is given below.
                must reload the matrix, references and map. A BIST run is aborted and
                its results cleared. A stream in progress on ``pix_clk`` runs to its
                end, and its words are undefined if the reset fell during a drain.
+               Until it ends, BIST_EN stays low and no drain writes its half.
                Pending line-sync requests and BIST starts are discarded.
    pix_rst_n   Clears the streamer. A stream in progress stops at once and
                ``mir_valid`` falls. The ``clk`` side ends its hold on the streamed half.
@@ -157,7 +160,10 @@ level, which is low while it is in reset and until it has seen the request
 low after reset. A sender raises a request only when it sees ready high and
 acknowledge low, and holds the request and its data until the acknowledge. A
 receiver that leaves reset with the request still high acknowledges it
-without delivering it, which closes the handshake. As a result, an event
+without delivering it, which closes the handshake. The sender's reset clears
+the receiver's request synchronizer at once, and the receiver's reset the
+sender's ready synchronizer, so neither side acts on a level that the other
+side's reset has withdrawn, even while its own clock is stopped. As a result, an event
 between two domains that are both out of reset is delivered exactly once, a
 request that the receiver has not delivered when it is reset is discarded,
 and a reset of either side never creates an event. A request whose sender is reset before
@@ -176,9 +182,15 @@ The crossings are listed below.
    BIST start, with diagnostics tck          clk          event with 24 held data bits
    BIST done, busy, pass        clk          tck          levels, two-flop synchronizers
    BIST results                 clk          tck          data held while done is high
-   streamer busy                pix_clk      clk          level, read in STATUS
-   peer reset                   each         each         reset captured asynchronously,
-                                                          applied through a synchronizer
+   streamer busy                pix_clk      clk          level, read in STATUS, by the BIST
+                                                          engine and by the drain
+   streamed half                pix_clk      clk          data bit held while the streamer is
+                                                          busy, loaded on the busy level
+   peer reset                   each         each         clears the far side's request or
+                                                          ready synchronizer asynchronously.
+                                                          ``pix_rst_n`` is also captured by
+                                                          ``clk`` and applied through a
+                                                          synchronizer
    ============================ ============ ============ =====================================
 
 4 Centroid link
@@ -293,7 +305,8 @@ commits a set of zero commands.
 
 The command memory holds two sets, at addresses 0x00 and 0x80 of its 256
 words. The ``clk`` side keeps the newest committed half and whether it has
-been streamed, and whether a stream is outstanding. The rules are given below.
+been streamed, and whether a stream is outstanding, which it also learns from
+the streamer's busy level after ``rst_n``. The rules are given below.
 
 .. table:: Handover rules
 
@@ -305,7 +318,8 @@ been streamed, and whether a stream is outstanding. The rules are given below.
                                          first set is written into half 1.
    drain starts, a stream outstanding    The set is written into the half that is not being
                                          streamed. An unstreamed set in that half is lost, since
-                                         the newer set replaces it.
+                                         the newer set replaces it. A stream that began before
+                                         ``rst_n`` is outstanding until it ends.
    line-sync request, unstreamed set     That set is granted and marked as streamed.
    line-sync request, no unstreamed      If a drain is writing, the request waits and is granted
    set                                   at the commit. Otherwise it is dropped.
@@ -501,9 +515,10 @@ The state of the clocks and control pins during a run is given below.
    ``scan_en``
    ``tck``, ``trst_n``     needed for the start and for reading the status and results.
                            ``tck`` may stop between them. ``trst_n`` does not affect a run.
-   ``pix_clk``,            needed only when a granted stream is still outstanding at the
-   ``pix_rst_n``           start, because the engine waits for its end or for
-                           ``pix_rst_n``. After ``rst_n`` and without a line sync no
+   ``pix_clk``,            needed only when a stream is still outstanding at the start,
+   ``pix_rst_n``           because the engine waits for its end or for ``pix_rst_n``.
+                           A stream that began before ``rst_n`` counts as outstanding.
+                           After ``rst_n`` and its end, and without a line sync, no
                            stream is outstanding.
    ======================= ==============================================================
 

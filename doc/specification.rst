@@ -291,12 +291,24 @@ while its synchronized copy is high.
 ----------
 
 Each domain's reset is asserted asynchronously and released through a
-``reset_sync`` wrapper at the second rising edge of the domain's clock. A
-domain that holds crossing state captures the peer's reset asynchronously in
-a ``peer_reset`` wrapper, whose output passes a synchronizer and clears that
-state synchronously. A reset of one domain therefore never changes a register
-of another domain between two of its clock edges. In ``test_mode`` every
-domain takes its reset from ``rst_n`` directly.
+``reset_sync`` wrapper at the second rising edge of the domain's clock. Every
+domain that holds crossing state captures the peer's reset asynchronously.
+In each ``cdc_handshake`` the sender's reset clears the receiver's request
+synchronizer and the receiver's reset clears the sender's ready
+synchronizer, so that neither side acts on a level that the peer's reset has
+withdrawn, even while its own clock is stopped. Each clear is released while
+the level behind it is low. The ``clk`` domain also captures ``pix_rst_n``
+in a ``peer_reset`` wrapper, whose output passes a synchronizer and ends the
+hold on the streamed half synchronously. In ``test_mode`` every domain takes
+its reset from ``rst_n`` directly.
+
+The streamer is not reset by ``rst_n``, so a stream can outlive the
+handover state of the output unit. Such a stream is seen in the ``clk``
+domain through the synchronized busy level of the streamer. The BIST engine
+waits for that level to fall, and the drain takes the stream's half, which
+the streamer holds while busy, on that level and writes the other half. In
+normal operation the level lies within the output unit's own record of the
+stream, so neither changes a cycle.
 
 The ``clk`` reset clears about 9,000 registers across the whole core. It is
 distributed through ``reset_stage`` wrappers: one per lane, which also serves
