@@ -1,13 +1,13 @@
 # ==============================================================================
-# eco_test_paths.tcl  scan_en tree and mirror output hold in the scan modes
+# eco_test_paths.tcl  scan_en tree and mirror port hold in the scan modes
 # ==============================================================================
-# Sourced by eco.tcl. The flow's SDC leaves scan_en and the scan-mode output
+# Sourced by eco.tcl. The flow's SDC leaves scan_en and the scan-mode
 # budgets of the mirror port out of repair, and sign-off times both in shift
 # and capture. On the first 1.2 layout the scan_en tree, chains of
 # sg13g2_buf_1 that placement repair built, reached a lane clock gate 10.0 ns
 # after the pin against the 12 ns bound less the 2.9 ns mean clock arrival
 # (-0.94 ns), and mir_data[14] left the block 13 ps too early for its hold
-# at the fast corner. Both edits are idempotent, so that a second round
+# at the fast corner. Every edit is idempotent, so that a second round
 # changes nothing that the first has mended, and eco.tcl routes the nets of
 # the new and resized cells again. clock_fix_driver comes from
 # clock_fixes.tcl, which eco.tcl sources first.
@@ -16,6 +16,24 @@ set test_block [ord::get_db_block]
 
 proc eco_test_is_repeater {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# insert_buffer appends a number to the name that it is given, so a cell of
+# an earlier round is found by its name followed by digits
+set ::eco_test_earlier {}
+foreach inst [$test_block getInsts] {
+    if {[string match eco_hold_* [$inst getName]]} {
+        lappend ::eco_test_earlier [$inst getName]
+    }
+}
+
+proc eco_test_inserted {name} {
+    foreach earlier $::eco_test_earlier {
+        if {[string first $name $earlier] == 0 && [string is digit [string range $earlier [string length $name] end]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # ------------------------------------------------------------------------------
@@ -120,7 +138,7 @@ set added 0
 foreach bterm [$test_block getBTerms] {
     if {![string match mir_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
     set name "eco_hold_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
-    if {[$test_block findInst $name] ne "NULL"} continue
+    if {[eco_test_inserted $name]} continue
     set port_buffer [clock_fix_driver [$bterm getNet]]
     if {$port_buffer eq "NULL" || ![eco_test_is_repeater $port_buffer]} {
         error "eco_test_paths: [$bterm getName] is not driven by a buffer"
@@ -134,3 +152,41 @@ foreach bterm [$test_block getBTerms] {
     incr added
 }
 puts "eco_test_paths: $added delay cells ahead of the mirror output buffers"
+
+# ------------------------------------------------------------------------------
+# Line sync input hold
+# ------------------------------------------------------------------------------
+# The same early scan_clk reference leaves line_sync, budgeted from 0 ns
+# after it, short of hold at its pix_clk register, which sits about 0.18 ns
+# after the mean at the fast corner (-0.024 ns on the first layout of
+# c6bf759). A delay cell behind the input buffer covers that, and the 8 ns
+# input budget of pix_clk leaves room for it.
+set name eco_hold_line_sync
+if {![eco_test_inserted $name]} {
+    set input_buffer ""
+    foreach iterm [[[$test_block findBTerm line_sync] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [eco_test_is_repeater [$iterm getInst]]} {
+            set input_buffer [$iterm getInst]
+        }
+    }
+    if {$input_buffer eq ""} {
+        error "eco_test_paths: line_sync has no input buffer"
+    }
+
+    set buffer_net [[$input_buffer findITerm X] getNet]
+    set loads {}
+    set location {}
+    foreach iterm [$buffer_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+        lassign [$inst getLocation] x y
+        set location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+    }
+    if {![llength $loads]} {
+        error "eco_test_paths: the line_sync input buffer drives no register"
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [$buffer_net getName] -load_pins $loads \
+        -location $location -buffer_name $name -net_name "${name}_net"
+    puts "eco_test_paths: delay cell behind the line_sync input buffer, ahead of [join $loads {, }]"
+}
