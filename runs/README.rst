@@ -9,7 +9,9 @@ release 1.1 rows, from one ``make signoff NUM_CORES=10`` in a fresh clone of
 SIGNOFF_MODE=--record`` in a fresh clone of 872a158 whose sign-off was then
 run by hand (``release_1_2.rst`` section 4), and from one ``make signoff
 NUM_CORES=10`` in a fresh clone of 8f91db4 (section 6), confirmed by one in
-a fresh clone of 400da0c with the same figures (section 7); the tree trials of
+a fresh clone of 400da0c with the same figures (section 7), and the release
+1.3 rows, from two ``make signoff NUM_CORES=10`` runs in one fresh clone,
+of c6bf759 and then of 1510b01 (``release_1_3.rst``); the tree trials of
 ``clock_tree_1_2.rst`` used 3 or 4 threads. Records of the runs that decided something are
 listed beside them.
 
@@ -66,6 +68,12 @@ Release 1.2b         GDS, flow      -0.415    -30.233   -0.147     0         0  
 Release 1.2b         ECO 1, own     +0.056    0.00      +0.045     n/a       0    n/a            ``release_1_2.rst``
 Release 1.2b         ECO 2, own     +0.156    0.00      +0.060     n/a       0    n/a            ``release_1_2.rst``
 Release 1.2b         GDS, sign-off  +0.161    0.00      +0.060     0         0    1,056,572      ``release_1_2.rst``
+1.3, c6bf759         GDS, flow      -0.076    -0.076    -0.006     0         0    n/a            ``release_1_3.rst``
+1.3, c6bf759         ECO 2, own     +0.126    0.00      +0.057     n/a       0    n/a            ``release_1_3.rst``
+1.3, c6bf759         GDS, sign-off  +0.126    0.00      -0.024     0         0    1,058,027      ``release_1_3.rst``
+Release 1.3          ECO 1, own     +0.123    0.00      -0.007     n/a       0    n/a            ``release_1_3.rst``
+Release 1.3          ECO 2, own     +0.124    0.00      +0.055     n/a       0    n/a            ``release_1_3.rst``
+Release 1.3          GDS, sign-off  +0.124    0.00      +0.055     0         0    1,057,779      ``release_1_3.rst``
 ===================  =============  ========  ========  =========  ========  ===  =============  =========================
 
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.
@@ -106,7 +114,11 @@ of 872a158 and its release sign-off; the 1.2b rows (8f91db4) are the second
 clean-checkout run, with the clock tree and gate-level simulation fixes
 (``release_1_2.rst`` section 6, ``clock_tree_1_2.rst``,
 ``sdf_annotation.rst``), whose release sign-off passed once the record was
-renewed on its database. The power baseline of release 1.1 is in
+renewed on its database. The release 1.3 rows are the first build of the
+reset-crossing mends (c6bf759), whose sign-off missed hold at
+``line_sync`` in the scan modes, and the ECO rounds and sign-off of the
+same flow database with the ECO script of 1510b01 (``release_1_3.rst``).
+The power baseline of release 1.1 is in
 ``power_baseline.rst``, and the clock tree settings tried for 1.2 in
 ``clock_power_trials.rst``.
 

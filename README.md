@@ -12,10 +12,50 @@ OpenROAD-flow-scripts.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the GDS of the release 1.2 layout (twelve 512 x 64 banks in
+The picture is the GDS of the release 1.3 layout (twelve 512 x 64 banks in
 four rows with the eight lanes in the two channels between them, the map,
 references and command memory along the south edge, the TopMetal1 and
 TopMetal2 grid over all, and the twelve supply pins on the north edge).
+
+## Release 1.3
+
+Release 1.3 mends two faults of `rst_n` against the other clock domains and
+is otherwise release 1.2: the ports, the LEF, the power and area targets and
+the specification's targets are 1.2's, and it misses the same clock skew
+target of specification 6.4 (Status). It is a new implementation from RTL.
+Its database was built by `make signoff NUM_CORES=10` in a fresh clone with
+an empty `build/` at c6bf759 and, after one ECO script change, by the same
+command at 1510b01 in that clone, which took the flow's final database as it
+stood (no flow stage input changed) and ran both ECO rounds and sign-off
+again. The second run's release sign-off passed every check but the record
+(excepted endpoints 39,016 against 38,940 recorded on the 1.2 database), and
+its own checks all passed but the clock skew check. The figures were then
+recorded on the same database (d6b6534), and `signoff run --release` on it
+gave SIGNOFF PASS, 30 passed, record 17 of 17. No single clean-checkout run
+of the final commit has rebuilt this database yet
+(`runs/release_1_3.rst`). What changed since 1.2:
+
+- A BIST start sent just before a minimum-length `rst_n` no longer runs
+  after the reset. Each handshake's ready synchronizer is now cleared at
+  once by the receiver's reset as well as the sender's, so no sender takes
+  an event on a ready level that a reset has withdrawn, even with its own
+  clock stopped. All four handshakes share the mend (`rtl/cdc_handshake.sv`).
+- A stream that runs on through `rst_n` is followed by the `clk` side
+  through the streamer's synchronized busy level: the BIST engine waits for
+  its end, and a drain before its end writes the other half
+  (`rtl/output_unit.sv`, one new register for the streamed half).
+- `make reset-crossing` runs four directed cases of these faults (a start
+  cut off by `rst_n` with `tck` running and stopped, a BIST start and a
+  drain during a stream that outlives `rst_n`), which fail on the 1.2 RTL
+  and pass on 1.3's, in CI and among the own checks. The lockstep test
+  applies the same mends to the 1.1 reference
+  (`tests/cases/reference_reset_mends.patch`).
+- The first ECO round puts a delay cell behind the `line_sync` input
+  buffer, whose hold in `shift` and `capture` the first 1.3 layout missed
+  by 0.024 ns at the fast corner, and the mirror output delay cells are now
+  placed once, since the check for a cell of an earlier round never matched
+  and the second round added another to each output
+  (`flow/eco_test_paths.tcl`).
 
 ## Release 1.2
 
@@ -120,90 +160,89 @@ Release 1.1 is rebuilt and signed off from its own commit:
 
 ## Targets and results
 
-The table gives each target against the figure that the release 1.2 run
-measured on its database, unless another run is named. Commits are those of
-this repository.
+The table gives each target against the figure that the release 1.3 run
+measured on its database (built from 1510b01), unless another run is named.
+Commits are those of this repository.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Reconstruction power (typical, `test=workload` in `func`) | at least 20% below 1.1's 82.379 mW, so at most 65.903 | 58.913 mW (-28.5%) | release 1.2, `make power-workload`, 8f91db4 |
-| Clock network power, same run | at least 30% below 1.1's 33.133 mW, so at most 23.193 | 14.397 mW (-56.5%) | release 1.2, 8f91db4 |
-| BIST power (sign-off's IR workload) | not above 1.1's 115.815 mW | 88.588 mW (-23.5%) | release 1.2 sign-off |
-| Static IR drop | <= 1.6% at the heavier workload | 0.385% (4.6 mV) at all-bank BIST, fed at the twelve north-edge pins | release 1.2 sign-off |
-| Sign-off, every mode and corner | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed (frozen, rebuilt, levels, faults do not apply), record 17 of 17 | release 1.2 sign-off, d00f1d7 on the database of 8f91db4, and the clean-checkout make run of 400da0c |
-| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.161 ns in `func` and `bist`; +0.751 ns in `shift` and `capture` | release 1.2 sign-off |
-| Hold, every mode and corner | WNS >= 0 | +0.060 ns at fast in every mode | release 1.2 sign-off |
-| Frame period, latency | 3,178 and 114 cycles, as 1.1 | 3,178 and 114 cycles | release 1.2 sign-off (bench) |
-| Routed standard-cell area | not above 1.1's 1,119,679 um2 | 1,056,572 um2 (-5.6%) | release 1.2 sign-off |
-| LEF | equal to 1.1's | equal: size, 174 pins and their shapes, 20 obstruction shapes | release 1.2, `make check-lef` |
-| Liberty views against flat timing | reported | all 840 judged figures within 1 ps and 0.1 fF at each corner; clock-to-output minima reported only | release 1.2, `make compare-views` |
-| Function against 1.1 | identical outputs | lockstep with the 1.1 RTL: 345,538 cycles, 100 frames, 4 BIST runs, 53 resets, no difference; fails with one gate enable broken | `make lockstep`, `make lockstep-case` |
-| Bench, coverage, mutants | pass, 90%, bars | 17 of 17; lines 98.1%, branches 96.1%; mutants 86.7% and 80.0% of control | release 1.2 sign-off |
-| Scan chains | 8, within one flop | 8 chains of 1,163 and 1,164 registers, 4 lockup latches | release 1.2, `flow/check_layout.tcl` |
-| Scan shift on the routed netlist | every chain shifts as listed | all 8 chains, without delays and with typical routed delays; BIST and the stuck-cell run with routed delays pass, simulated clock latency 1,857 ps against the timing tool's 1,858 ps | release 1.2, `make gatesim-layout`, `make gatesim-timing` |
-| BIST of all macros through the TAP | within 50,000 cycles | 10,542 cycles on the routed netlist, every macro passes; stuck cells and four port B faults each reported at their address | release 1.2, `tests/gatesim` |
-| Macros held in test mode | held | every word kept through a scan test, on the RTL and the routed netlist | release 1.2, `make test-hold`, `make gatesim-hold` |
-| BIST read of every macro from `clk` in `bist` | clk path, slack >= 0 | met, worst +0.361 ns setup (bank 8); every read a clk path with propagated latency | release 1.2, `make check-bist-reads` |
-| Hold buffers | < 10% of cell area | 3.57% (1.1: 2.87%) | release 1.2, `flow/check_layout.tcl` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | release 1.2, `flow/check_layout.tcl` |
-| Grid current density at 125 C | process specification limits, derated from 105 C | met, worst 0.36 of the limit (Metal1 followpins), 0.11 on TopMetal2 and 0.06 at the supply pins; fails on currents x1000; the 125 C limits rest on an assumed derating (estimate) | release 1.2, `make check-em` and `make check-em-case` after the make run |
-| `clk` mean insertion delay (specification 6.4) | <= 2.8 ns, slow corner | 2.752 ns (first 1.2 database: 2.820) | release 1.2, `flow/check_layout.tcl` |
-| `clk` skew, read capture registers aside (specification 6.4) | <= 0.75 ns, slow corner | 0.927 ns, MISSED (first 1.2 database: 1.281; 1.1: 0.596) | release 1.2, `flow/check_layout.tcl` |
-| Read capture registers after the register mean (specification 6.4) | 0.5 to 0.7 ns (their mean) | 0.533 ns | release 1.2, `flow/check_layout.tcl` |
-| Macro clock pins from the register mean (specification 6.4) | within 0.3 ns | -0.169 to +0.101 ns (first 1.2 database: -0.546 to +0.237) | release 1.2, `flow/check_layout.tcl` |
-| Clock-pin slew, port skew | 150 ps at typical; 0.5, 0.6 and 1.5 ns | met (sign-off's clock checks, 32 of 32) | release 1.2 sign-off |
-| Routing, antennas, DRC, LVS, equivalence, crossings | clean | pass; DRC of the kit's main rules (the release run leaves out its extra rules) | release 1.2 sign-off |
-| Record | within 2% of `runs/signoff.csv` | 17 of 17 after the record of d00f1d7 (16 of 17 in the make run of 8f91db4) | release 1.2 sign-off |
+| Reconstruction power (typical, `test=workload` in `func`) | at least 20% below 1.1's 82.379 mW, so at most 65.903 | 59.523 mW (-27.7%; 1.2: 58.913) | release 1.3, `make power-workload`, 1510b01 |
+| Clock network power, same run | at least 30% below 1.1's 33.133 mW, so at most 23.193 | 14.981 mW (-54.8%; 1.2: 14.397) | release 1.3, 1510b01 |
+| BIST power (sign-off's IR workload) | not above 1.1's 115.815 mW | 89.124 mW (-23.0%) | release 1.3 sign-off |
+| Static IR drop | <= 1.6% at the heavier workload | 0.391% (4.7 mV) at all-bank BIST, fed at the twelve north-edge pins | release 1.3 sign-off |
+| Sign-off, every mode and corner | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed (frozen, rebuilt, levels, faults do not apply), record 17 of 17 | release 1.3 sign-off, d6b6534 on the database of 1510b01 |
+| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.124 ns in `func` and `bist`; +0.669 ns in `shift` and `capture` | release 1.3 sign-off |
+| Hold, every mode and corner | WNS >= 0 | +0.055 ns at fast in every mode | release 1.3 sign-off |
+| Frame period, latency | 3,178 and 114 cycles, as 1.1 | 3,178 and 114 cycles | release 1.3 sign-off (bench) |
+| Routed standard-cell area | not above 1.1's 1,119,679 um2 | 1,057,779 um2 (-5.5%) | release 1.3 sign-off |
+| LEF | equal to 1.1's | equal: size, 174 pins and their shapes, 20 obstruction shapes | release 1.3, `make check-lef` |
+| Liberty views against flat timing | reported | all 840 judged figures within 1 ps and 0.1 fF at each corner; clock-to-output minima reported only | release 1.3, `make compare-views` |
+| Function against 1.1 | identical outputs | lockstep with the 1.1 RTL, with 1.3's reset-crossing mends applied to it: 345,538 cycles, 100 frames, 4 BIST runs, 53 resets, no difference; fails with one gate enable broken | `make lockstep`, `make lockstep-case` |
+| `rst_n` against the other domains (interface 3.2, 3.3, 7.3, 9.3) | no start survives `rst_n`; a stream that outlives it holds off BIST_EN and the drain | cases A to D pass (25 points); all four fail on the 1.2 RTL | `make reset-crossing`, c6bf759 |
+| Bench, coverage, mutants | pass, 90%, bars | 17 of 17; lines 98.1%, branches 96.1%; mutants 86.7% and 80.0% of control | release 1.3 sign-off |
+| Scan chains | 8, within one flop | 8 chains of 1,163 and 1,164 registers, 4 lockup latches | release 1.3, `flow/check_layout.tcl` |
+| Scan shift on the routed netlist | every chain shifts as listed | all 8 chains, without delays and with typical routed delays; BIST and the stuck-cell run with routed delays pass, simulated clock latency 1,755 ps against the timing tool's 1,757 ps | release 1.3, `make gatesim-layout`, `make gatesim-timing` |
+| BIST of all macros through the TAP | within 50,000 cycles | 10,542 cycles on the routed netlist, every macro passes; stuck cells and four port B faults each reported at their address | release 1.3, `tests/gatesim` |
+| Macros held in test mode | held | every word kept through a scan test, on the RTL and the routed netlist | release 1.3, `make test-hold`, `make gatesim-hold` |
+| BIST read of every macro from `clk` in `bist` | clk path, slack >= 0 | met, worst +0.320 ns setup (bank 0); every read a clk path with propagated latency | release 1.3, `make check-bist-reads` |
+| Hold buffers | < 10% of cell area | 3.55% (1.1: 2.87%) | release 1.3, `flow/check_layout.tcl` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | release 1.3, `flow/check_layout.tcl` |
+| Grid current density at 125 C | process specification limits, derated from 105 C | met, worst 0.51 of the limit (Metal1 at a cell's supply pin), 0.11 on TopMetal2 and 0.06 at the supply pins; fails on currents x1000; the 125 C limits rest on an assumed derating (estimate) | release 1.3, `make check-em` and `make check-em-case` |
+| `clk` mean insertion delay (specification 6.4) | <= 2.8 ns, slow corner | 2.774 ns (1.2: 2.752) | release 1.3, `flow/check_layout.tcl` |
+| `clk` skew, read capture registers aside (specification 6.4) | <= 0.75 ns, slow corner | 0.958 ns, MISSED (1.2: 0.927; 1.1: 0.596) | release 1.3, `flow/check_layout.tcl` |
+| Read capture registers after the register mean (specification 6.4) | 0.5 to 0.7 ns (their mean) | 0.540 ns | release 1.3, `flow/check_layout.tcl` |
+| Macro clock pins from the register mean (specification 6.4) | within 0.3 ns | -0.152 to +0.164 ns | release 1.3, `flow/check_layout.tcl` |
+| Clock-pin slew, port skew | 150 ps at typical; 0.5, 0.6 and 1.5 ns | met (sign-off's clock checks, 32 of 32; worst slew 71.2 ps, port skew 0.386 ns) | release 1.3 sign-off |
+| Routing, antennas, DRC, LVS, equivalence, crossings | clean | pass; DRC of the kit's main rules (the release run leaves out its extra rules) | release 1.3 sign-off |
+| Record | within 2% of `runs/signoff.csv` | 17 of 17 after the record of d6b6534 (16 of 17 in the make run of 1510b01) | release 1.3 sign-off |
 
 ## Status
 
-Release 1.2 is signed off on its database: `signoff run --release` gave
-SIGNOFF PASS (30 passed) for `nyasa_aoc`, with every check that applies passing in
-`func`, `shift`, `capture` and `bist` at every corner, and every figure
-within 2% of the record that sign-off wrote on the same database. The
-clean-checkout `make signoff` of 400da0c gave the same verdict in one run;
-that of 8f91db4 did not:
-its release sign-off failed the record alone, because the clock tree
-changes of 438e280 moved the count of excepted endpoints from 38,892 to
-38,940, and the record and the release sign-off were then run on its
-database (`runs/release_1_2.rst` section 6). `signoff/pending` holds one
-row of the project's own, for the skew miss of `flow/check_layout.tcl`
-below (a release sign-off of the same database with that row gave SIGNOFF
-PASS too), and `tb/` has no pending list. Every power and area target of release 1.2
-is met (`make power-targets`).
+Release 1.3 is signed off on its database: `signoff run --release` gave SIGNOFF PASS (30 passed)
+for `nyasa_aoc`, with every check that applies passing in `func`, `shift`,
+`capture` and `bist` at every corner, and every figure within 2% of the
+record that sign-off wrote on the same database. The make run's own release
+sign-off failed the record alone, because the new layout moved the count of
+excepted endpoints from 38,940 to 39,016 (`runs/release_1_3.rst` section
+4). `signoff/pending`
+holds one row of the project's own, for the skew miss of
+`flow/check_layout.tcl` below, and `tb/` has no pending list. Every power
+and area target of release 1.2 is still met (`make power-targets`).
 
-The own checks of that make run passed but two: the reset simulation, scan
-shift and BIST on the routed netlist without delays and with typical routed
-delays (all eight chains), the stuck-cell and port B fault runs, the
-test-mode hold test on the RTL and the netlist, the BIST read check, the
-lockstep test, the LEF comparison, the Liberty comparison at three corners
-and the power targets passed, each failing case included.
+The own checks of the make run of 1510b01 passed but one: the reset
+simulation, the reset-crossing test, scan shift and BIST on the routed
+netlist without delays and with typical routed delays, the stuck-cell and
+port B fault runs, the test-mode hold test on the RTL and the netlist, the
+BIST read check, electromigration, the lockstep test, the LEF comparison,
+the Liberty comparison at three corners and the power targets passed, each
+failing case included.
 
 - `flow/check_layout.tcl` FAILS on the `clk` skew of specification 6.4:
-  0.927 ns between the earliest and the latest register other than the read
-  capture registers, against 0.75 ns (first 1.2 database: 1.281 ns; 1.1:
-  0.596 ns). Its other clock targets pass (mean 2.752 ns, macro pins -0.169
-  to +0.101 ns from the mean, capture registers 0.533 ns after it).
-- `make check-em` failed in the make run on a half-written file, because it
-  and `make check-em-case` shared one working folder while make ran them
-  side by side; both passed when run one after the other on the same
-  database; 400da0c gave the case a folder of its own, and 4d9f02f mends
-  the dump instead (each writes a partial file of its own), with the folder
-  shared again.
+  0.958 ns between the earliest and the latest register other than the read
+  capture registers, against 0.75 ns (1.2: 0.927 ns; 1.1: 0.596 ns). Its
+  other clock targets pass (mean 2.774 ns, macro pins -0.152 to +0.164 ns
+  from the mean, capture registers 0.540 ns after it).
 
 Open, and written down in `doc/integration.rst` section 8:
 
-- The `clk` skew target of specification 6.4 is missed, as above. The
-  latest registers are the lanes' partial products behind their clock
-  gates (0.45 ns after the mean before the ECO rounds) and the earliest are
-  select registers of other lanes (0.47 ns before it): the tree builder balances gated branches
-  only coarsely and the lanes' branches differ in length. Moving late gates
-  up the tree and sizing the gated branches again took the skew from 1.281
-  to 0.927 ns (`runs/clock_tree_1_2.rst`); balancing the lane branches
-  against each other on the routed tree was not done. Sign-off timing passes
-  in every mode, with hold buffers at 3.57% of the cell area (1.1: 2.87%).
+- The `clk` skew target of specification 6.4 is missed, as above. On the
+  1.2 database the latest registers were the lanes' partial products behind
+  their clock gates (0.45 ns after the mean before the ECO rounds) and the
+  earliest were select registers of other lanes (0.47 ns before it): the
+  tree builder balances gated branches only coarsely and the lanes'
+  branches differ in length. Moving late gates up the tree and sizing the
+  gated branches again took the skew from 1.281 to 0.927 ns
+  (`runs/clock_tree_1_2.rst`); balancing the lane branches against each
+  other on the routed tree was not done, and release 1.3 changed no clock
+  tree script. Sign-off timing passes in every mode, with hold buffers at
+  3.55% of the cell area (1.1: 2.87%).
 - The kit's extra DRC rules ran on a development database of the first 1.2
-  layout (no marker), not on the release database.
+  layout (no marker), not on a release database.
+- The reset-crossing test runs on the RTL in Icarus, at fixed clock phases
+  and one seed. It reads internal names and the macro models' arrays, takes
+  the expected stream words from the command memory as the streamer first
+  reads it, and cannot judge the unsynchronized read of the streamed half
+  for metastability.
 - No scan patterns were generated and no fault coverage was measured. A
   hold mux stays behind the gates of the skid queue's second entry and of
   the collars, whose select faults capture cannot observe.
@@ -219,10 +258,11 @@ Open, and written down in `doc/integration.rst` section 8:
   simulated latency against the timing tool's, so a change of that unit
   fails them.
 
-The RTL of release 1.1 (release 1.0's with its patch) is in `rtl/`, and
-release 1.2 adds the clock gates to it; `tests/fixtures/release_1_1` keeps
-1.1's RTL for the lockstep test. The synthesized netlist of release 1.2 has
-38,165 cells without the ABC buffers (9,306 registers) and 47,459 with them.
+The RTL of release 1.1 (release 1.0's with its patch) is in `rtl/`, release
+1.2 adds the clock gates to it and release 1.3 the reset-crossing mends;
+`tests/fixtures/release_1_1` keeps 1.1's RTL for the lockstep test. The
+synthesized netlist of release 1.3 has 38,200 cells without the ABC buffers
+(9,308 registers) and 47,376 with them.
 The outline is 1.1's: core 2,839.20 x 1,776.60 um, die 2,859.36 x
 1,796.76 um (5.138 mm2).
 
@@ -261,12 +301,13 @@ KLayout's Python module (for the picture).
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
 | `make bench` | every bench run on the RTL, as sign-off builds it |
-| `make ci` | bench, coverage and mutants, the four-state reset simulation, the flow through placement with its checks, `signoff run --early` on the placed database, the test-mode hold test (which must fail with one hold gate removed), the lockstep test against release 1.1 (which must fail with one gate enable broken), and the failing cases of the LEF and power-target checks |
+| `make ci` | bench, coverage and mutants, the four-state reset simulation, the reset-crossing test, the flow through placement with its checks, `signoff run --early` on the placed database, the test-mode hold test (which must fail with one hold gate removed), the lockstep test against release 1.1 (which must fail with one gate enable broken), and the failing cases of the LEF and power-target checks |
 | `make place`, `make report-place` | the flow through detailed placement, and its timing, channel density and picture |
 | `make cts`, `make power-estimate` | the flow through the clock tree, and the workload power of that database from a simulation of its netlist (`ESTIMATE_ODB`) |
 | `make grt`, `make route`, `make finish` | the flow through global route, detailed route, and the final database with the north-edge supply pins, and GDS |
 | `make signoff` | the flow to GDS, its two ECO rounds, sign-off with `--release` (`SIGNOFF_MODE=--record` writes `runs/signoff.csv` instead), the hand-off views, and the project's own checks on the signed-off database |
 | `make eco` | the ECO round on the routed database, with the flow's extraction or `ECO_SPEF=DIR`; `ECO_RECOVER_POWER=N` also sizes cells down on N% of the paths with slack |
+| `make reset-crossing` | the directed test of `rst_n` against the `pix_clk` and `tck` domains: BIST starts cut off by the reset with `tck` running and stopped, and a BIST start and a drain during a stream that outlives the reset |
 | `make reset-sim`, `make check-layout`, `make gatesim-layout`, `make gatesim-faults`, `make gatesim-timing` | own checks: four-state reset simulation, layout targets, scan shift and BIST on the routed netlist, BIST with a stuck cell in a macro of each type, and those three runs again with typical-corner routed delays |
 | `make test-hold`, `make gatesim-hold`, `make gatesim-b-faults`, `make check-bist-reads` | own checks: macros held through a scan test on the RTL and on the routed netlist, BIST with four port B faults, and the BIST read of every macro timed from `clk` |
 | `make lockstep`, `make check-lef`, `make compare-views` | own checks of the drop-in replacement: the RTL against release 1.1's on random traffic, the LEF against release 1.1's, and each corner's Liberty model against flat timing |
