@@ -291,9 +291,9 @@ while its synchronized copy is high.
 ----------
 
 Each domain's reset is asserted asynchronously and released through a
-``reset_sync`` wrapper at the second rising edge of the domain's clock. Every
-domain that holds crossing state captures the peer's reset asynchronously.
-In each ``cdc_handshake`` the sender's reset clears the receiver's request
+``reset_sync`` wrapper at the second rising edge of the domain's clock. Each
+handshake captures the peer's reset asynchronously: in every
+``cdc_handshake`` the sender's reset clears the receiver's request
 synchronizer and the receiver's reset clears the sender's ready
 synchronizer, so that neither side acts on a level that the peer's reset has
 withdrawn, even while its own clock is stopped. Each clear is released while
