@@ -178,7 +178,7 @@ Commits are those of this repository.
 | LEF | equal to 1.1's | equal: size, 174 pins and their shapes, 20 obstruction shapes | release 1.3, `make check-lef` |
 | Liberty views against flat timing | reported | all 840 judged figures within 1 ps and 0.1 fF at each corner; clock-to-output minima reported only | release 1.3, `make compare-views` |
 | Function against 1.1 | identical outputs | lockstep with the 1.1 RTL, with 1.3's reset-crossing mends applied to it: 345,538 cycles, 100 frames, 4 BIST runs, 53 resets, no difference; fails with one gate enable broken | `make lockstep`, `make lockstep-case` |
-| `rst_n` against the other domains (interface 3.2, 3.3, 7.3, 9.3) | no start survives `rst_n`; a stream that outlives it holds off BIST_EN and the drain | cases A to D pass (25 points); all four fail on the 1.2 RTL | `make reset-crossing`, c6bf759 |
+| `rst_n` against the other domains (interface 3.2, 3.3, 7.3, 9.3) | no start survives `rst_n`; a stream that outlives it holds off BIST_EN and the drain | cases A to D pass (25 points); all four fail on the 1.2 RTL | release 1.3, `make reset-crossing`, 1510b01 |
 | Bench, coverage, mutants | pass, 90%, bars | 17 of 17; lines 98.1%, branches 96.1%; mutants 86.7% and 80.0% of control | release 1.3 sign-off |
 | Scan chains | 8, within one flop | 8 chains of 1,163 and 1,164 registers, 4 lockup latches | release 1.3, `flow/check_layout.tcl` |
 | Scan shift on the routed netlist | every chain shifts as listed | all 8 chains, without delays and with typical routed delays; BIST and the stuck-cell run with routed delays pass, simulated clock latency 1,755 ps against the timing tool's 1,757 ps | release 1.3, `make gatesim-layout`, `make gatesim-timing` |
