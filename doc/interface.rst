@@ -108,8 +108,8 @@ The minimum length of each reset is given below. Every register of a domain is
 cleared asynchronously by its reset, and so are the request and ready
 synchronizers through which a peer domain follows the domain's side of each
 handshake (section 3.3). No clock edge is needed while the reset is low, so
-the minimum length only has to cover the clear of the cells with margin. It holds whether the clocks
-run or not.
+the minimum length only has to cover the clear of the cells with margin. It
+holds whether the clocks run or not.
 
 .. table:: Reset minimum lengths
 
