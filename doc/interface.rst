@@ -341,9 +341,10 @@ the streamer is idle is sent to ``clk`` as a request, and is remembered until
 it can be sent. On a grant, the streamer sends the 96 commands of the granted
 half in actuator order, one a cycle, with ``mir_valid`` high for exactly 96
 consecutive cycles. A line sync that arrives while the streamer waits for a
-grant is remembered, and its request is sent after that stream. The first
-word follows the line sync by at most 24 periods of ``pix_clk`` when an
-unstreamed set exists. ``mir_data`` is 0 while ``mir_valid`` is low.
+grant is either ignored or remembered and sent after that stream, and which
+of the two is free. The first word follows the line sync by at most 24
+periods of ``pix_clk`` when an unstreamed set exists. ``mir_data`` is 0 while
+``mir_valid`` is low.
 
 7 AHB-Lite slave
 ================
