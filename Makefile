@@ -161,7 +161,7 @@ ECO_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_LOGS    = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_FROM   ?= $(RESULTS)/6_final.odb
 ECO_SPEF   ?= $(RESULTS)/spef
-ECO_FILES   = flow/eco.tcl flow/clock_fixes.tcl flow/eco_scan.tcl flow/eco_ports.tcl flow/eco_test_paths.tcl \
+ECO_FILES   = flow/eco.tcl flow/clock_fixes.tcl flow/clock_balance.tcl flow/eco_scan.tcl flow/eco_ports.tcl flow/eco_test_paths.tcl \
               flow/eco_drivers.tcl flow/layer_rc.tcl
 ECO_VARS    = ECO_FROM ECO_SPEF HOLD_SLACK_MARGIN ECO_REPAIR_DESIGN ECO_PORT_BUFFER ECO_RECOVER_POWER ECO_RECOVER_MARGIN
 ECO_REPAIR_DESIGN ?= 0

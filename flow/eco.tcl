@@ -82,6 +82,7 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 source flow/clock_fixes.tcl
+source flow/clock_balance.tcl
 source flow/eco_scan.tcl
 source flow/eco_ports.tcl
 source flow/eco_test_paths.tcl
