@@ -163,8 +163,11 @@ ECO_FROM   ?= $(RESULTS)/6_final.odb
 ECO_SPEF   ?= $(RESULTS)/spef
 ECO_FILES   = flow/eco.tcl flow/clock_fixes.tcl flow/clock_balance.tcl flow/eco_scan.tcl flow/eco_ports.tcl flow/eco_test_paths.tcl \
               flow/eco_drivers.tcl flow/layer_rc.tcl
-ECO_VARS    = ECO_FROM ECO_SPEF HOLD_SLACK_MARGIN ECO_REPAIR_DESIGN ECO_PORT_BUFFER ECO_RECOVER_POWER ECO_RECOVER_MARGIN
+ECO_VARS    = ECO_FROM ECO_SPEF HOLD_SLACK_MARGIN ECO_REPAIR_DESIGN ECO_PORT_BUFFER ECO_RECOVER_POWER ECO_RECOVER_MARGIN \
+              ECO_CLOCK_BALANCE
 ECO_REPAIR_DESIGN ?= 0
+# The clock branch moves of clock_balance.tcl, in the first round of make signoff
+ECO_CLOCK_BALANCE ?= 0
 ECO_RECOVER_POWER  ?= 0
 ECO_RECOVER_MARGIN ?= 0.2
 ECO_PORT_BUFFER   ?= sg13g2_buf_2
@@ -193,7 +196,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_FROM) $(ECO_SPEF)/typ_1p20V_25C.spef $(STAMPS)
 	  RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
 	  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) DONT_USE_CELLS="$(ECO_DONT_USE)" \
-	  ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/6_eco.log
+	  ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) \
+	  $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/6_eco.log
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Picture of the final GDS for the README (runs/layout.png)
@@ -440,7 +444,8 @@ own-checks: reset-sim reset-crossing check-layout gatesim-layout gatesim-faults 
 # Two ECO rounds follow the flow: the first on the flow's own extraction, the
 # second on sign-off's extraction of the first round's result (run E: the
 # first round met setup by 0.101 ns on its own extraction, and sign-off's
-# read one input path 1.4 ps short). A round that fails its own check leaves
+# read one input path 1.4 ps short). The first round also moves late and
+# early clock branches (flow/clock_balance.tcl). A round that fails its own check leaves
 # the variant before it. The variant left is signed off as nyasa_aoc, its
 # hand-off views are written, and the project's own checks run on it, four
 # at a time. A release run compares its figures with runs/signoff.csv, and
@@ -450,8 +455,9 @@ SIGNOFF_MODE   ?= --release
 
 signoff: finish macro-libs
 	variant=$(FLOW_VARIANT); \
-	if $(MAKE) eco; then variant=$(ECO_VARIANT); else \
-	  echo "signoff: ECO round 1 failed, keeping $$variant"; fi; \
+	if $(MAKE) eco ECO_CLOCK_BALANCE=1; then variant=$(ECO_VARIANT); else \
+	  cp $(ECO_LOGS)/6_eco.log $(ECO_LOGS)/6_eco_round1.log; \
+	  echo "signoff: ECO round 1 failed, keeping $$variant (log 6_eco_round1.log)"; fi; \
 	extraction=build/signoff/$$variant.extraction; \
 	signoff run signoff/nyasa_aoc.toml -D variant=$$variant -j $(NUM_CORES) --only parasitics --out $$extraction; \
 	test -s $$extraction/parasitics/typ_1p20V_25C.spef || { echo "signoff: no extraction of $$variant"; exit 1; }; \

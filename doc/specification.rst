@@ -369,7 +369,17 @@ clock gate drives full-size clones. In the scan modes the ``pix_clk`` and
 ``tck`` trees are shallower than the ``clk`` tree, so
 ``sg13g2_dlygate4sd3_1`` cells are placed in front of the scan input of
 ``u_pix_clk_mux`` and ``u_tck_mux``, their count set from the measured tree
-depths at both corners. The targets at the slow corner are listed below.
+depths at both corners. In the first ECO round, on the extracted routed
+tree, the clock gates and the leaf buffers of free-running registers on the
+ungated ``clk`` tree are taken as branches. A 0.65 ns window is laid over the
+arrivals of the registers other than the read capture registers where it
+leaves the fewest branches outside, and each branch outside is moved to the
+ungated net within 150 um whose estimated arrival brings it nearest the
+middle of the window, at most three branches to a net in a round and none to a
+net that clocks a macro. That round's repair sees the moved pins without
+their new wires, so its hold may end at -0.05 ns, and the second round
+repairs on sign-off's extraction of the moved tree. The targets at the slow
+corner are listed below.
 
 .. table:: Clock tree targets (slow corner)
 

@@ -21,9 +21,10 @@
 # between them. A net takes no more than the Liberty fanout limit of 8 loads,
 # and nets that clock a macro are left as they are. The nets whose pins
 # change are listed in ::clock_fix_nets, so that the round routes them again;
-# no cell is added or moved. The round's repair that follows takes the setup
-# and hold changes, and the second round measures the moves on sign-off's
-# extraction and moves what is still outside.
+# no cell is added or moved. It runs in the first ECO round only
+# (ECO_CLOCK_BALANCE): that round's repair sees the moved pins without their
+# new wires, and the second round repairs on sign-off's extraction of the
+# moved tree.
 
 set balance_block  [ord::get_db_block]
 set balance_unit   [expr {double([$balance_block getDbUnitsPerMicron])}]
@@ -119,11 +120,12 @@ while {[llength $pending]} {
 # ------------------------------------------------------------------------------
 # Nets changed in this round
 # ------------------------------------------------------------------------------
-# A net whose pins changed earlier in the round (clock_fixes.tcl) has lost
-# its extracted parasitics, so an arrival behind it is not a measured one: in
-# a trial on the release 1.3 input, the clones of the fanout split showed
-# their registers 0.1 ns early. Such registers are left to the next round,
-# and such nets are not taken as candidates.
+# A net that clock_fixes.tcl made or changed earlier in the round has no
+# extracted parasitics (a clone or a lift buffer's net) or loads that its
+# parasitics leave out, so an arrival behind it is not a measured one: in a
+# trial on the release 1.3 input, the clones of the fanout split showed their
+# registers 0.1 ns early. Such registers are left to the next round, and such
+# nets are not taken as candidates.
 set ::balance_changed [dict create]
 foreach name $::clock_fix_nets {
     dict set ::balance_changed $name 1
@@ -264,9 +266,10 @@ dict for {name net} $ungated {
     lappend candidates $net
 }
 
-# Arrivals are read once, before any move, since a moved pin takes the
-# parasitics of its nets away. A net takes at most two moved units in a round,
-# so that the load that they add, which the estimate leaves out, stays small.
+# Arrivals are read once, before any move, so that every estimate rests on the
+# extracted tree as it stood. A net takes at most three moved units in a
+# round, so that the load that they add, which the estimate leaves out, stays
+# small.
 set pin_arrival [dict create]
 foreach net $candidates {
     foreach iterm [$net getITerms] {
@@ -302,7 +305,7 @@ foreach key $outside {
     foreach net $candidates {
         if {$net eq $here_net || $net eq $own_output} continue
         if {[balance_loads $net] >= $balance_limit} continue
-        if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 2} continue
+        if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 3} continue
         set nearest ""
         foreach iterm [$net getITerms] {
             if {![dict exists $pin_arrival [balance_pin_name $iterm]]} continue
@@ -338,4 +341,5 @@ foreach key $outside {
     puts [format "clock_balance: %-50s %3d registers %.3f to %.3f ns, %s -> %s (%.0f um), estimated shift %+.3f ns" \
         $key $count $first $last [$here_net getName] [$net getName] $distance $shift]
 }
+set ::clock_balance_moved $moved
 puts "clock_balance: $moved units moved, [llength $left] left outside the window"
