@@ -267,13 +267,13 @@ The following were not checked, and the chip team should know them.
   dependence, so the 125 C margins are estimates. Signal wires, rms and peak
   currents, contacts and the macros' own grids were not checked. The static
   drop was checked with the supply points of section 2 only.
-* The ``clk`` tree of release 1.3 has a mean insertion delay of 2.774 ns at
-  the slow corner (1.1: 2.733 ns), its macro clock pins arrive 0.152 ns
-  before to 0.164 ns after the register mean, and its registers other than
-  the read capture registers spread over 0.958 ns, against the 0.75 ns of
-  specification 6.4 (1.1: 0.596 ns). The port budgets count from the mean,
+* The ``clk`` tree of release 1.4 has a mean insertion delay of 2.733 ns at
+  the slow corner (1.1: 2.733 ns), its macro clock pins arrive 0.132 ns
+  before to 0.120 ns after the register mean, and its registers other than
+  the read capture registers spread over 0.573 ns (1.1: 0.596 ns), within
+  the 0.75 ns of specification 6.4. The port budgets count from the mean,
   so the chip sees the same budgets, but a chip that balanced its own tree
-  to 1.1's Liberty clock arcs should read them again from 1.3's views.
+  to 1.1's Liberty clock arcs should read them again from 1.4's views.
 * The macros are held off in test mode, so their outputs keep the word of
   the last read before ``test_mode`` rose. The gates that hold them and the
   port B pass logic of the BIST feed only macro pins, which no scan register

@@ -11,7 +11,10 @@ run by hand (``release_1_2.rst`` section 4), and from one ``make signoff
 NUM_CORES=10`` in a fresh clone of 8f91db4 (section 6), confirmed by one in
 a fresh clone of 400da0c with the same figures (section 7), and the release
 1.3 rows, from two ``make signoff NUM_CORES=10`` runs in one fresh clone,
-of c6bf759 and then of 1510b01 (``release_1_3.rst``); the tree trials of
+of c6bf759 and then of 1510b01 (``release_1_3.rst``), and the release 1.4
+rows, from one ``make signoff NUM_CORES=10`` in a fresh clone of 291a949
+whose flow build was a copy of release 1.3's, and from the first round of
+the same command at 69a2616 (``release_1_4.rst``); the tree trials of
 ``clock_tree_1_2.rst`` used 3 or 4 threads. Records of the runs that decided something are
 listed beside them.
 
@@ -74,6 +77,10 @@ Release 1.2b         GDS, sign-off  +0.161    0.00      +0.060     0         0  
 Release 1.3          ECO 1, own     +0.123    0.00      -0.007     n/a       0    n/a            ``release_1_3.rst``
 Release 1.3          ECO 2, own     +0.124    0.00      +0.055     n/a       0    n/a            ``release_1_3.rst``
 Release 1.3          GDS, sign-off  +0.124    0.00      +0.055     0         0    1,057,779      ``release_1_3.rst``
+1.4 trial, 69a2616   ECO 1, own     +0.113    0.00      -0.017     n/a       0    n/a            ``release_1_4.rst``
+Release 1.4          ECO 1, own     +0.113    0.00      -0.027     n/a       0    n/a            ``release_1_4.rst``
+Release 1.4          ECO 2, own     +0.114    0.00      +0.050     n/a       0    n/a            ``release_1_4.rst``
+Release 1.4          GDS, sign-off  +0.114    0.00      +0.050     0         0    1,060,109      ``release_1_4.rst``
 ===================  =============  ========  ========  =========  ========  ===  =============  =========================
 
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.
@@ -118,6 +125,9 @@ renewed on its database. The release 1.3 rows are the first build of the
 reset-crossing mends (c6bf759), whose sign-off missed hold at
 ``line_sync`` in the scan modes, and the ECO rounds and sign-off of the
 same flow database with the ECO script of 1510b01 (``release_1_3.rst``).
+The release 1.4 rows are the first trial of the clock branch moves
+(69a2616), whose first round failed its hold check, and the release build
+of 291a949 on release 1.3's flow database (``release_1_4.rst``).
 The power baseline of release 1.1 is in
 ``power_baseline.rst``, and the clock tree settings tried for 1.2 in
 ``clock_power_trials.rst``.

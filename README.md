@@ -12,17 +12,42 @@ OpenROAD-flow-scripts.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the GDS of the release 1.3 layout (twelve 512 x 64 banks in
+The picture is the GDS of the release 1.4 layout (twelve 512 x 64 banks in
 four rows with the eight lanes in the two channels between them, the map,
 references and command memory along the south edge, the TopMetal1 and
 TopMetal2 grid over all, and the twelve supply pins on the north edge).
+
+## Release 1.4
+
+Release 1.4 meets the `clk` skew target of specification 6.4, which
+releases 1.2 and 1.3 missed: 0.573 ns between the earliest and the latest
+register other than the read capture registers, against 0.75 ns (1.3:
+0.958 ns). It is otherwise release 1.3: the RTL, the ports, the LEF, the
+power and area targets and the flow's database up to the routed layout are
+1.3's. Only the first ECO round changed. It takes the clock gates and the
+leaves of free-running registers on the ungated `clk` tree as branches,
+lays a 0.65 ns window over the register arrivals of the extracted routed
+tree, and moves each branch outside it to an ungated net within 150 um
+whose arrival brings it inside (`flow/clock_balance.tcl`). On the 1.3
+layout that moved thirteen branches, eight of them the lane 3 entry gates,
+whose leaf nets were fed from a tap across a bank row. The round's hold
+may end at -0.05 ns, which the second round, on sign-off's extraction,
+mends.
+
+The database was built by `make signoff NUM_CORES=10` in a fresh clone of
+291a949 whose `build/flow` was a copy of the release 1.3 build (no flow
+stage input has changed since c6bf759, so the flow stages stood and the ECO
+rounds and sign-off ran again). Its release sign-off gave SIGNOFF PASS, 30
+passed, record 17 of 17 against the record of the 1.3 database, and every
+own check passed (`runs/release_1_4.rst`). No clean-checkout run of the
+final commit has rebuilt the flow database from synthesis in this release.
 
 ## Release 1.3
 
 Release 1.3 mends two faults of `rst_n` against the other clock domains and
 is otherwise release 1.2: the ports, the LEF, the power and area targets and
 the specification's targets are 1.2's, and it misses the same clock skew
-target of specification 6.4 (Status). It is a new implementation from RTL.
+target of specification 6.4 (0.958 ns, `runs/release_1_3.rst`). It is a new implementation from RTL.
 Its database was built by `make signoff NUM_CORES=10` in a fresh clone with
 an empty `build/` at c6bf759 and, after one ECO script change, by the same
 command at 1510b01 in that clone, which took the flow's final database as it
@@ -62,7 +87,8 @@ of the final commit has rebuilt this database yet
 Release 1.2 lowers the block's power on the reconstruction workload, which
 the scanner runs without pause, and replaces release 1.1 in place: the
 function, the ports, the LEF and the specification's targets are 1.1's,
-except the clock skew target of specification 6.4, which it misses (Status).
+except the clock skew target of specification 6.4, which it misses
+(`runs/clock_tree_1_2.rst`).
 It is a new implementation from RTL. Its database was built from commit
 8f91db4 by one `make signoff NUM_CORES=10` in a fresh clone with an empty
 `build/`, which also wrote the hand-off views and ran the project's own
@@ -160,82 +186,72 @@ Release 1.1 is rebuilt and signed off from its own commit:
 
 ## Targets and results
 
-The table gives each target against the figure that the release 1.3 run
-measured on its database (built from 1510b01), unless another run is named.
+The table gives each target against the figure that the release 1.4 run
+measured on its database (built from 291a949), unless another run is named.
 Commits are those of this repository.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Reconstruction power (typical, `test=workload` in `func`) | at least 20% below 1.1's 82.379 mW, so at most 65.903 | 59.523 mW (-27.7%; 1.2: 58.913) | release 1.3, `make power-workload`, 1510b01 |
-| Clock network power, same run | at least 30% below 1.1's 33.133 mW, so at most 23.193 | 14.981 mW (-54.8%; 1.2: 14.397) | release 1.3, 1510b01 |
-| BIST power (sign-off's IR workload) | not above 1.1's 115.815 mW | 89.124 mW (-23.0%) | release 1.3 sign-off |
-| Static IR drop | <= 1.6% at the heavier workload | 0.391% (4.7 mV) at all-bank BIST, fed at the twelve north-edge pins | release 1.3 sign-off |
-| Sign-off, every mode and corner | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed (frozen, rebuilt, levels, faults do not apply), record 17 of 17 | release 1.3 sign-off, d6b6534 on the database of 1510b01 |
-| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.124 ns in `func` and `bist`; +0.669 ns in `shift` and `capture` | release 1.3 sign-off |
-| Hold, every mode and corner | WNS >= 0 | +0.055 ns at fast in every mode | release 1.3 sign-off |
-| Frame period, latency | 3,178 and 114 cycles, as 1.1 | 3,178 and 114 cycles | release 1.3 sign-off (bench) |
-| Routed standard-cell area | not above 1.1's 1,119,679 um2 | 1,057,779 um2 (-5.5%) | release 1.3 sign-off |
-| LEF | equal to 1.1's | equal: size, 174 pins and their shapes, 20 obstruction shapes | release 1.3, `make check-lef` |
-| Liberty views against flat timing | reported | all 840 judged figures within 1 ps and 0.1 fF at each corner; clock-to-output minima reported only | release 1.3, `make compare-views` |
+| Reconstruction power (typical, `test=workload` in `func`) | at least 20% below 1.1's 82.379 mW, so at most 65.903 | 59.420 mW (-27.9%; 1.3: 59.523) | release 1.4, `make power-workload`, 291a949 |
+| Clock network power, same run | at least 30% below 1.1's 33.133 mW, so at most 23.193 | 14.861 mW (-55.1%; 1.3: 14.981) | release 1.4, 291a949 |
+| BIST power (sign-off's IR workload) | not above 1.1's 115.815 mW | 89.002 mW (-23.2%) | release 1.4 sign-off |
+| Static IR drop | <= 1.6% at the heavier workload | 0.390% (4.7 mV) at all-bank BIST, fed at the twelve north-edge pins | release 1.4 sign-off |
+| Sign-off, every mode and corner | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed (frozen, rebuilt, levels, faults do not apply), record 17 of 17 | release 1.4 sign-off, in the make run of 291a949 |
+| Core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | +0.114 ns in `func` and `bist`; +0.649 ns in `shift` and `capture` | release 1.4 sign-off |
+| Hold, every mode and corner | WNS >= 0 | +0.050 ns at fast in every mode | release 1.4 sign-off |
+| Frame period, latency | 3,178 and 114 cycles, as 1.1 | 3,178 and 114 cycles | release 1.4 sign-off (bench) |
+| Routed standard-cell area | not above 1.1's 1,119,679 um2 | 1,060,109 um2 (-5.3%) | release 1.4 sign-off |
+| LEF | equal to 1.1's | equal: size, 174 pins and their shapes, 20 obstruction shapes | release 1.4, `make check-lef` |
+| Liberty views against flat timing | reported | all 840 judged figures within 1 ps and 0.1 fF at each corner; clock-to-output minima reported only | release 1.4, `make compare-views` |
 | Function against 1.1 | identical outputs | lockstep with the 1.1 RTL, with 1.3's reset-crossing mends applied to it: 345,538 cycles, 100 frames, 4 BIST runs, 53 resets, no difference; fails with one gate enable broken | `make lockstep`, `make lockstep-case` |
-| `rst_n` against the other domains (interface 3.2, 3.3, 7.3, 9.3) | no start survives `rst_n`; a stream that outlives it holds off BIST_EN and the drain | cases A to D pass (25 points); all four fail on the 1.2 RTL | release 1.3, `make reset-crossing`, 1510b01 |
-| Bench, coverage, mutants | pass, 90%, bars | 17 of 17; lines 98.1%, branches 96.1%; mutants 86.7% and 80.0% of control | release 1.3 sign-off |
-| Scan chains | 8, within one flop | 8 chains of 1,163 and 1,164 registers, 4 lockup latches | release 1.3, `flow/check_layout.tcl` |
-| Scan shift on the routed netlist | every chain shifts as listed | all 8 chains, without delays and with typical routed delays; BIST and the stuck-cell run with routed delays pass, simulated clock latency 1,755 ps against the timing tool's 1,757 ps | release 1.3, `make gatesim-layout`, `make gatesim-timing` |
-| BIST of all macros through the TAP | within 50,000 cycles | 10,542 cycles on the routed netlist, every macro passes; stuck cells and four port B faults each reported at their address | release 1.3, `tests/gatesim` |
-| Macros held in test mode | held | every word kept through a scan test, on the RTL and the routed netlist | release 1.3, `make test-hold`, `make gatesim-hold` |
-| BIST read of every macro from `clk` in `bist` | clk path, slack >= 0 | met, worst +0.320 ns setup (bank 0); every read a clk path with propagated latency | release 1.3, `make check-bist-reads` |
-| Hold buffers | < 10% of cell area | 3.55% (1.1: 2.87%) | release 1.3, `flow/check_layout.tcl` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | release 1.3, `flow/check_layout.tcl` |
-| Grid current density at 125 C | process specification limits, derated from 105 C | met, worst 0.51 of the limit (Metal1 at a cell's supply pin), 0.11 on TopMetal2 and 0.06 at the supply pins; fails on currents x1000; the 125 C limits rest on an assumed derating (estimate) | release 1.3, `make check-em` and `make check-em-case` |
-| `clk` mean insertion delay (specification 6.4) | <= 2.8 ns, slow corner | 2.774 ns (1.2: 2.752) | release 1.3, `flow/check_layout.tcl` |
-| `clk` skew, read capture registers aside (specification 6.4) | <= 0.75 ns, slow corner | 0.958 ns, MISSED (1.2: 0.927; 1.1: 0.596) | release 1.3, `flow/check_layout.tcl` |
-| Read capture registers after the register mean (specification 6.4) | 0.5 to 0.7 ns (their mean) | 0.540 ns | release 1.3, `flow/check_layout.tcl` |
-| Macro clock pins from the register mean (specification 6.4) | within 0.3 ns | -0.152 to +0.164 ns | release 1.3, `flow/check_layout.tcl` |
-| Clock-pin slew, port skew | 150 ps at typical; 0.5, 0.6 and 1.5 ns | met (sign-off's clock checks, 32 of 32; worst slew 71.2 ps, port skew 0.386 ns) | release 1.3 sign-off |
-| Routing, antennas, DRC, LVS, equivalence, crossings | clean | pass; DRC of the kit's main rules (the release run leaves out its extra rules) | release 1.3 sign-off |
-| Record | within 2% of `runs/signoff.csv` | 17 of 17 after the record of d6b6534 (16 of 17 in the make run of 1510b01) | release 1.3 sign-off |
+| `rst_n` against the other domains (interface 3.2, 3.3, 7.3, 9.3) | no start survives `rst_n`; a stream that outlives it holds off BIST_EN and the drain | cases A to D pass (25 points); all four fail on the 1.2 RTL | release 1.4, `make reset-crossing`, 291a949 |
+| Bench, coverage, mutants | pass, 90%, bars | 17 of 17; lines 98.1%, branches 96.1%; mutants 86.7% and 80.0% of control | release 1.4 sign-off |
+| Scan chains | 8, within one flop | 8 chains of 1,163 and 1,164 registers, 4 lockup latches | release 1.4, `flow/check_layout.tcl` |
+| Scan shift on the routed netlist | every chain shifts as listed | all 8 chains, without delays and with typical routed delays; BIST and the stuck-cell run with routed delays pass, simulated clock latency 1,733 ps against the timing tool's 1,735 ps | release 1.4, `make gatesim-layout`, `make gatesim-timing` |
+| BIST of all macros through the TAP | within 50,000 cycles | 10,542 cycles on the routed netlist, every macro passes; stuck cells and four port B faults each reported at their address | release 1.4, `tests/gatesim` |
+| Macros held in test mode | held | every word kept through a scan test, on the RTL and the routed netlist | release 1.4, `make test-hold`, `make gatesim-hold` |
+| BIST read of every macro from `clk` in `bist` | clk path, slack >= 0 | met, worst +0.320 ns setup (bank 0); every read a clk path with propagated latency | release 1.4, `make check-bist-reads` |
+| Hold buffers | < 10% of cell area | 3.76% (1.3: 3.55%; 1.1: 2.87%) | release 1.4, `flow/check_layout.tcl` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | release 1.4, `flow/check_layout.tcl` |
+| Grid current density at 125 C | process specification limits, derated from 105 C | met, worst 0.51 of the limit (Metal1 at a cell's supply pin), 0.11 on TopMetal2 and 0.06 at the supply pins; fails on currents x1000; the 125 C limits rest on an assumed derating (estimate) | release 1.4, `make check-em` and `make check-em-case` |
+| `clk` mean insertion delay (specification 6.4) | <= 2.8 ns, slow corner | 2.733 ns (1.3: 2.774) | release 1.4, `flow/check_layout.tcl` |
+| `clk` skew, read capture registers aside (specification 6.4) | <= 0.75 ns, slow corner | 0.573 ns (1.3: 0.958; 1.2: 0.927; 1.1: 0.596) | release 1.4, `flow/check_layout.tcl` |
+| Read capture registers after the register mean (specification 6.4) | 0.5 to 0.7 ns (their mean) | 0.553 ns | release 1.4, `flow/check_layout.tcl` |
+| Macro clock pins from the register mean (specification 6.4) | within 0.3 ns | -0.132 to +0.120 ns | release 1.4, `flow/check_layout.tcl` |
+| Clock-pin slew, port skew | 150 ps at typical; 0.5, 0.6 and 1.5 ns | met (sign-off's clock checks, 32 of 32; worst slew 70.1 ps, port skew 0.227 ns) | release 1.4 sign-off |
+| Routing, antennas, DRC, LVS, equivalence, crossings | clean | pass; DRC of the kit's main rules (the release run leaves out its extra rules) | release 1.4 sign-off |
+| Record | within 2% of `runs/signoff.csv` | 17 of 17 in the make run, against the record of d6b6534 (release 1.3's database) | release 1.4 sign-off |
 
 ## Status
 
-Release 1.3 is signed off on its database: `signoff run --release` gave SIGNOFF PASS (30 passed)
-for `nyasa_aoc`, with every check that applies passing in `func`, `shift`,
-`capture` and `bist` at every corner, and every figure within 2% of the
-record that sign-off wrote on the same database. The make run's own release
-sign-off failed the record alone, because the new layout moved the count of
-excepted endpoints from 38,940 to 39,016 (`runs/release_1_3.rst` section
-4). `signoff/pending`
-holds one row of the project's own, for the skew miss of
-`flow/check_layout.tcl` below, and `tb/` has no pending list. Every power
-and area target of release 1.2 is still met (`make power-targets`).
+Release 1.4 is signed off on its database: the release sign-off of its
+make run gave SIGNOFF PASS (30 passed) for `nyasa_aoc`, with every check
+that applies passing in `func`, `shift`, `capture` and `bist` at every
+corner, and every figure within 2% of the record (`runs/signoff.csv`,
+written on the release 1.3 database). `signoff/pending` is empty and `tb/`
+has no pending list. Every power and area target of release 1.2 is still
+met (`make power-targets`).
 
-The own checks of the make run of 1510b01 passed but one: the reset
-simulation, the reset-crossing test, scan shift and BIST on the routed
-netlist without delays and with typical routed delays, the stuck-cell and
-port B fault runs, the test-mode hold test on the RTL and the netlist, the
-BIST read check, electromigration, the lockstep test, the LEF comparison,
-the Liberty comparison at three corners and the power targets passed, each
-failing case included.
-
-- `flow/check_layout.tcl` FAILS on the `clk` skew of specification 6.4:
-  0.958 ns between the earliest and the latest register other than the read
-  capture registers, against 0.75 ns (1.2: 0.927 ns; 1.1: 0.596 ns). Its
-  other clock targets pass (mean 2.774 ns, macro pins -0.152 to +0.164 ns
-  from the mean, capture registers 0.540 ns after it).
+Every own check of the make run of 291a949 passed: the layout targets of
+`flow/check_layout.tcl` (the four clock tree targets of specification 6.4
+among them), the reset simulation, the reset-crossing test, scan shift and
+BIST on the routed netlist without delays and with typical routed delays,
+the stuck-cell and port B fault runs, the test-mode hold test on the RTL and
+the netlist, the BIST read check, electromigration, the lockstep test, the
+LEF comparison, the Liberty comparison at three corners and the power
+targets, each failing case included.
 
 Open, and written down in `doc/integration.rst` section 8:
 
-- The `clk` skew target of specification 6.4 is missed, as above. On the
-  1.2 database the latest registers were the lanes' partial products behind
-  their clock gates (0.45 ns after the mean before the ECO rounds) and the
-  earliest were select registers of other lanes (0.47 ns before it): the
-  tree builder balances gated branches only coarsely and the lanes'
-  branches differ in length. Moving late gates up the tree and sizing the
-  gated branches again took the skew from 1.281 to 0.927 ns
-  (`runs/clock_tree_1_2.rst`); balancing the lane branches against each
-  other on the routed tree was not done, and release 1.3 changed no clock
-  tree script. Sign-off timing passes in every mode, with hold buffers at
-  3.55% of the cell area (1.1: 2.87%).
+- The release 1.4 database's flow stages were built at c6bf759 in the
+  release 1.3 clone and copied into the 291a949 clone; only the ECO rounds
+  and sign-off ran at 291a949. No clean-checkout run has rebuilt it from
+  synthesis.
+- The clock branch moves are made on the round's own extraction with an
+  estimate of the new wire, and the tap that fed lane 3's entry gates from
+  across a bank row stands; the moves mend the branches that set the skew,
+  not the tree. Hold buffers rose to 3.76% of the cell area (1.3:
+  3.55%).
 - The kit's extra DRC rules ran on a development database of the first 1.2
   layout (no marker), not on a release database.
 - The reset-crossing test runs on the RTL in Icarus, at fixed clock phases
@@ -259,9 +275,10 @@ Open, and written down in `doc/integration.rst` section 8:
   fails them.
 
 The RTL of release 1.1 (release 1.0's with its patch) is in `rtl/`, release
-1.2 adds the clock gates to it and release 1.3 the reset-crossing mends;
-`tests/fixtures/release_1_1` keeps 1.1's RTL for the lockstep test. The
-synthesized netlist of release 1.3 has 38,200 cells without the ABC buffers
+1.2 adds the clock gates to it and release 1.3 the reset-crossing mends
+(release 1.4 changes no RTL); `tests/fixtures/release_1_1` keeps 1.1's RTL
+for the lockstep test. The synthesized netlist of releases 1.3 and 1.4 has
+38,200 cells without the ABC buffers
 (9,308 registers) and 47,376 with them.
 The outline is 1.1's: core 2,839.20 x 1,776.60 um, die 2,859.36 x
 1,796.76 um (5.138 mm2).
