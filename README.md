@@ -36,8 +36,8 @@ mends.
 
 The database was built by `make signoff NUM_CORES=10` in a fresh clone of
 291a949 whose `build/flow` was a copy of the release 1.3 build (no flow
-stage input has changed since c6bf759, so the flow stages stood and the ECO
-rounds and sign-off ran again). Its release sign-off gave SIGNOFF PASS, 30
+stage input has changed since c6bf759, so the stages up to routing stood,
+and the final flow database, the ECO rounds and sign-off ran again). Its release sign-off gave SIGNOFF PASS, 30
 passed, record 17 of 17 against the record of the 1.3 database, and every
 own check passed (`runs/release_1_4.rst`). No clean-checkout run of the
 final commit has rebuilt the flow database from synthesis in this release.
@@ -233,7 +233,7 @@ has no pending list. Every power and area target of release 1.2 is still
 met (`make power-targets`).
 
 Every own check of the make run of 291a949 passed: the layout targets of
-`flow/check_layout.tcl` (the four clock tree targets of specification 6.4
+`flow/check_layout.tcl` (the clock tree targets of specification 6.4
 among them), the reset simulation, the reset-crossing test, scan shift and
 BIST on the routed netlist without delays and with typical routed delays,
 the stuck-cell and port B fault runs, the test-mode hold test on the RTL and
