@@ -35,8 +35,9 @@ output, slow corner):
 
 The tree's tap for that leaf stands at y = 370 um, in the other lane
 channel, and the leaf wire crosses the bank row back to the lane at
-y = 699 um. The other entry gates of lane 3 hung on a leaf fed from the
-lane's own channel, whose clock reached the gate at 2.053 ns.
+y = 699 um. Entry gate 7 of the same lane hung on a leaf fed from the
+lane's own channel, whose clock reached the gate at 2.053 ns against
+2.647 ns.
 
 2. Mend
 -------
@@ -86,7 +87,8 @@ stage input had changed since c6bf759, so the stages up to routing stood;
 the final flow database was written again, since
 ``flow/supply_taps.tcl`` is a prerequisite by file time and the clone's
 checkout was newer, and the first round's input figures equal 1.3's. The
-first round moved all 13 branches outside its window:
+first round moved all 13 branches outside its window (two of the thirteen
+move lines shown):
 
 .. code-block:: text
 
