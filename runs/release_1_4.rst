@@ -183,7 +183,24 @@ Change of total against 1.1 n/a       -27.7%    -27.9%
 
 Both stay within the release 1.2 targets (at most 65.903 and 23.193 mW).
 
-5. Not checked
+5. The kit's extra DRC rules
+----------------------------
+
+A release run of over 10,000 cells leaves out the kit's extra DRC rules
+(590 KLayout rules ran in the make run's sign-off). They were run on the
+release database on their own, with ``signoff run signoff/nyasa_aoc.toml
+-D variant=base_eco_eco -j 3 --only drc`` and an ``--out`` of its own, in
+parallel with the make run's sign-off and own checks. It ran 862 rules in
+9,230 s and found no marker; the latch-up rules (``LU.c``, ``LU.c1``) took
+about 2.4 hours of that on one thread:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9230 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+           note: density was not checked
+
+6. Not checked
 --------------
 
 The flow stages of this database were built at c6bf759 in the release 1.3
@@ -192,5 +209,5 @@ clean-checkout run has rebuilt this database from synthesis. The moves rest
 on an estimate of the new wires and are judged on the routed result only
 (``check_layout.tcl``); the tap that fed lane 3's entry gates from across a
 bank row stands. Hold buffers rose from 3.55% to 3.76% of the cell area.
-The kit's extra DRC rules, which a release run leaves out, were not run on
-this database.
+The kit's density rules were not run (the block is delivered without
+fill).

@@ -219,7 +219,7 @@ Commits are those of this repository.
 | Read capture registers after the register mean (specification 6.4) | 0.5 to 0.7 ns (their mean) | 0.553 ns | release 1.4, `flow/check_layout.tcl` |
 | Macro clock pins from the register mean (specification 6.4) | within 0.3 ns | -0.132 to +0.120 ns | release 1.4, `flow/check_layout.tcl` |
 | Clock-pin slew, port skew | 150 ps at typical; 0.5, 0.6 and 1.5 ns | met (sign-off's clock checks, 32 of 32; worst slew 70.1 ps, port skew 0.227 ns) | release 1.4 sign-off |
-| Routing, antennas, DRC, LVS, equivalence, crossings | clean | pass; DRC of the kit's main rules (the release run leaves out its extra rules) | release 1.4 sign-off |
+| Routing, antennas, DRC, LVS, equivalence, crossings | clean | pass; DRC of the kit's main rules in the release run (590 rules), and of its extra rules too in a run of its own on the same database (862 rules, no marker) | release 1.4 sign-off; `signoff run --only drc`, `runs/release_1_4.rst` section 5 |
 | Record | within 2% of `runs/signoff.csv` | 17 of 17 in the make run, against the record of d6b6534 (release 1.3's database) | release 1.4 sign-off |
 
 ## Status
@@ -252,8 +252,6 @@ Open, and written down in `doc/integration.rst` section 8:
   across a bank row stands; the moves mend the branches that set the skew,
   not the tree. Hold buffers rose to 3.76% of the cell area (1.3:
   3.55%).
-- The kit's extra DRC rules ran on a development database of the first 1.2
-  layout (no marker), not on a release database.
 - The reset-crossing test runs on the RTL in Icarus, at fixed clock phases
   and one seed. It reads internal names and the macro models' arrays, takes
   the expected stream words from the command memory as the streamer first
