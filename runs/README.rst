@@ -13,8 +13,10 @@ a fresh clone of 400da0c with the same figures (section 7), and the release
 1.3 rows, from two ``make signoff NUM_CORES=10`` runs in one fresh clone,
 of c6bf759 and then of 1510b01 (``release_1_3.rst``), and the release 1.4
 rows, from one ``make signoff NUM_CORES=10`` in a fresh clone of 291a949
-whose flow build was a copy of release 1.3's, and from the first round of
-the same command at 69a2616 (``release_1_4.rst``); the tree trials of
+whose flow build was a copy of release 1.3's, confirmed by one in a fresh
+clone of 291a949 with an empty ``build/`` and the same figures (section 6),
+and from the first round of the same command at 69a2616
+(``release_1_4.rst``); the tree trials of
 ``clock_tree_1_2.rst`` used 3 or 4 threads. Records of the runs that decided something are
 listed beside them.
 

@@ -200,12 +200,32 @@ about 2.4 hours of that on one thread:
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
            note: density was not checked
 
-6. Not checked
+6. Clean-checkout run (291a949)
+-------------------------------
+
+One ``make signoff NUM_CORES=10`` of 291a949 in a fresh clone with an empty
+``build/`` rebuilt the layout from synthesis. Its flow databases carried the
+same hashes as release 1.3's up to the tree (the flow's log of each stage),
+the global route database's hash differed, and its detailed route and fill
+databases again carried the hashes of the ones that the section 4 build
+took as its input; its ECO rounds printed the same figures as in section 4, and
+its final DEF, netlist and extraction equal that build's, apart from their
+date lines. Its release sign-off:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 441 s
+   PASS  drc          3 of 3 items passed, 1007 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS nyasa_aoc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+All 116 figures of its report equal those of the section 4 build. Its own
+checks were still running when this record was written.
+
+7. Not checked
 --------------
 
-The flow stages of this database were built at c6bf759 in the release 1.3
-clone and copied; only the ECO rounds and sign-off ran at 291a949, so no
-clean-checkout run has rebuilt this database from synthesis. The moves rest
+The moves rest
 on an estimate of the new wires and are judged on the routed result only
 (``check_layout.tcl``); the tap that fed lane 3's entry gates from across a
 bank row stands. Hold buffers rose from 3.55% to 3.76% of the cell area.

@@ -39,8 +39,11 @@ The database was built by `make signoff NUM_CORES=10` in a fresh clone of
 stage input has changed since c6bf759, so the stages up to routing stood,
 and the final flow database, the ECO rounds and sign-off ran again). Its release sign-off gave SIGNOFF PASS, 30
 passed, record 17 of 17 against the record of the 1.3 database, and every
-own check passed (`runs/release_1_4.rst`). No clean-checkout run of the
-final commit has rebuilt the flow database from synthesis in this release.
+own check passed (`runs/release_1_4.rst`). One `make signoff
+NUM_CORES=10` of 291a949 in a fresh clone with an empty `build/` then
+rebuilt the same layout from synthesis (the same final DEF, netlist and
+extraction) and its release sign-off gave SIGNOFF PASS, 30 passed, with
+every sign-off figure equal (`runs/release_1_4.rst` section 6).
 
 ## Release 1.3
 
@@ -243,10 +246,9 @@ targets, each failing case included.
 
 Open, and written down in `doc/integration.rst` section 8:
 
-- The release 1.4 database's flow stages were built at c6bf759 in the
-  release 1.3 clone and copied into the 291a949 clone; only the ECO rounds
-  and sign-off ran at 291a949. No clean-checkout run has rebuilt it from
-  synthesis.
+- The own checks of the clean-checkout run of 291a949 were still running
+  when this release was written; those of the first 291a949 run, on the
+  same layout, all passed.
 - The clock branch moves are made on the round's own extraction with an
   estimate of the new wire, and the tap that fed lane 3's entry gates from
   across a bank row stands; the moves mend the branches that set the skew,
