@@ -322,8 +322,8 @@ KLayout's Python module (for the picture).
 | `make place`, `make report-place` | the flow through detailed placement, and its timing, channel density and picture |
 | `make cts`, `make power-estimate` | the flow through the clock tree, and the workload power of that database from a simulation of its netlist (`ESTIMATE_ODB`) |
 | `make grt`, `make route`, `make finish` | the flow through global route, detailed route, and the final database with the north-edge supply pins, and GDS |
-| `make signoff` | the flow to GDS, its two ECO rounds, sign-off with `--release` (`SIGNOFF_MODE=--record` writes `runs/signoff.csv` instead), the hand-off views, and the project's own checks on the signed-off database |
-| `make eco` | the ECO round on the routed database, with the flow's extraction or `ECO_SPEF=DIR`; `ECO_RECOVER_POWER=N` also sizes cells down on N% of the paths with slack |
+| `make signoff` | the flow to GDS, its two ECO rounds (the first also moving clock branches), sign-off with `--release` (`SIGNOFF_MODE=--record` writes `runs/signoff.csv` instead), the hand-off views, and the project's own checks on the signed-off database |
+| `make eco` | the ECO round on the routed database, with the flow's extraction or `ECO_SPEF=DIR`; `ECO_CLOCK_BALANCE=1` also moves late and early clock branches (as the first round of `make signoff` does), and `ECO_RECOVER_POWER=N` sizes cells down on N% of the paths with slack |
 | `make reset-crossing` | the directed test of `rst_n` against the `pix_clk` and `tck` domains: BIST starts cut off by the reset with `tck` running and stopped, and a BIST start and a drain during a stream that outlives the reset |
 | `make reset-sim`, `make check-layout`, `make gatesim-layout`, `make gatesim-faults`, `make gatesim-timing` | own checks: four-state reset simulation, layout targets, scan shift and BIST on the routed netlist, BIST with a stuck cell in a macro of each type, and those three runs again with typical-corner routed delays |
 | `make test-hold`, `make gatesim-hold`, `make gatesim-b-faults`, `make check-bist-reads` | own checks: macros held through a scan test on the RTL and on the routed netlist, BIST with four port B faults, and the BIST read of every macro timed from `clk` |
