@@ -220,7 +220,10 @@ date lines. Its release sign-off:
    SIGNOFF PASS nyasa_aoc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 All 116 figures of its report equal those of the section 4 build. Its own
-checks were still running when this record was written.
+checks all passed with the figures of section 4 (skew 0.573 ns, mean
+2.733 ns, simulated clock latency 1,733 ps against the timing tool's
+1,735 ps, power targets met), each failing case included, and the make run
+ended without an error.
 
 7. Not checked
 --------------

@@ -43,7 +43,8 @@ own check passed (`runs/release_1_4.rst`). One `make signoff
 NUM_CORES=10` of 291a949 in a fresh clone with an empty `build/` then
 rebuilt the same layout from synthesis (the same final DEF, netlist and
 extraction) and its release sign-off gave SIGNOFF PASS, 30 passed, with
-every sign-off figure equal (`runs/release_1_4.rst` section 6).
+every sign-off figure equal, and every own check passed again
+(`runs/release_1_4.rst` section 6).
 
 ## Release 1.3
 
@@ -246,9 +247,6 @@ targets, each failing case included.
 
 Open, and written down in `doc/integration.rst` section 8:
 
-- The own checks of the clean-checkout run of 291a949 were still running
-  when this release was written; those of the first 291a949 run, on the
-  same layout, all passed.
 - The clock branch moves are made on the round's own extraction with an
   estimate of the new wire, and the tap that fed lane 3's entry gates from
   across a bank row stands; the moves mend the branches that set the skew,
