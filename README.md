@@ -245,7 +245,7 @@ the netlist, the BIST read check, electromigration, the lockstep test, the
 LEF comparison, the Liberty comparison at three corners and the power
 targets, each failing case included.
 
-Open, and written down in `doc/integration.rst` section 8:
+Open (the limits of the hand-off are also in `doc/integration.rst` section 8):
 
 - The clock branch moves are made on the round's own extraction with an
   estimate of the new wire, and the tap that fed lane 3's entry gates from
