@@ -27,7 +27,7 @@ MODES    = func bist shift capture
         report-place eco macro-libs picture clean-flow bench ci-bench ci-early ci signoff ci-test-hold reset-sim reset-crossing check-layout \
         gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults check-bist-reads own-checks \
         check-em check-em-case power-workload power-targets power-targets-case lockstep lockstep-case power-estimate \
-        check-lef check-lef-case compare-views FORCE
+        check-lef check-lef-case compare-views check-antenna check-antenna-case FORCE
 
 all: place
 
@@ -43,13 +43,13 @@ FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/supply_pins
                   flow/scan_replace.tcl flow/tracks.tcl flow/fastroute.tcl flow/layer_rc.tcl
 FLOORPLAN_VARS  = CORNERS SLOW_LIB_FILES FAST_LIB_FILES REMOVE_ABC_BUFFERS \
                   MACRO_PLACE_HALO PLACE_PINS_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-PLACE_FILES     = flow/scan_stitch.tcl flow/post_place.tcl
-PLACE_VARS      = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAIN_COUNT CAP_MARGIN SLEW_MARGIN
+PLACE_FILES     = flow/pre_place.tcl flow/antenna_diodes.tcl flow/scan_stitch.tcl flow/post_place.tcl
+PLACE_VARS      = PRE_GLOBAL_PLACE_SKIP_IO_TCL PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAIN_COUNT CAP_MARGIN SLEW_MARGIN
 CTS_FILES       = flow/post_cts.tcl flow/read_skew.tcl flow/clock_tree.tcl flow/clock_leaves.tcl flow/clock_sizing.tcl flow/clock_fixes.tcl \
-                  flow/scan_clock_balance.tcl
+                  flow/scan_clock_balance.tcl flow/antenna_diodes.tcl
 CTS_VARS        = CTS_ARGS PRE_CTS_TCL CLOCK_WIRE_LAYER SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN READ_SKEW_CELL \
                   SETUP_SLACK_MARGIN TNS_END_PERCENT CLOCK_SIZING_LEVELS CLOCK_LEAF_SLEW
-GRT_FILES       = $(wildcard flow/pre_grt.tcl flow/post_grt.tcl)
+GRT_FILES       = $(wildcard flow/pre_grt.tcl flow/post_grt.tcl) flow/antenna_diodes.tcl
 GRT_VARS        = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL CAP_MARGIN SLEW_MARGIN
 ROUTE_FILES     =
 ROUTE_VARS      = DETAILED_ROUTE_END_ITERATION FILL_CELLS
@@ -162,7 +162,7 @@ ECO_LOGS    = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_FROM   ?= $(RESULTS)/6_final.odb
 ECO_SPEF   ?= $(RESULTS)/spef
 ECO_FILES   = flow/eco.tcl flow/clock_fixes.tcl flow/clock_balance.tcl flow/eco_scan.tcl flow/eco_ports.tcl flow/eco_test_paths.tcl \
-              flow/eco_drivers.tcl flow/layer_rc.tcl
+              flow/eco_drivers.tcl flow/layer_rc.tcl flow/antenna_diodes.tcl
 ECO_VARS    = ECO_FROM ECO_SPEF HOLD_SLACK_MARGIN ECO_REPAIR_DESIGN ECO_PORT_BUFFER ECO_RECOVER_POWER ECO_RECOVER_MARGIN \
               ECO_CLOCK_BALANCE
 ECO_REPAIR_DESIGN ?= 0
@@ -420,6 +420,22 @@ power-targets-case:
 # fails on a pin moved by one track
 LEF_REFERENCE = tests/fixtures/release_1_1/nyasa_aoc.lef
 
+# Antenna rules on the GDS of the final database, each diode and driver
+# counted only from the metal that joins it (flow/check_antenna.sh), and the
+# check on a case that it must fail: two gates with long Metal1, one of them
+# with a diode that only Metal2 joins
+ANTENNA_WORK ?= build/antenna/$(OWN_VARIANT)
+check-antenna: $(OWN_ODB)
+	flow/check_antenna.sh $(dir $(OWN_ODB))6_final.gds $(DESIGN_NAME) $(ANTENNA_WORK) 4
+
+check-antenna-case:
+	rm -rf build/tests/antenna_case
+	mkdir -p build/tests/antenna_case
+	$(PYTHON_EXE) tests/cases/antenna_case.py write build/tests/antenna_case/case.gds
+	if flow/check_antenna.sh build/tests/antenna_case/case.gds case build/tests/antenna_case 1; then \
+	  echo "check-antenna-case: the check passed gates without a joined diode"; exit 1; fi
+	python3 tests/cases/antenna_case.py judge build/tests/antenna_case/antenna.lyrdb
+
 check-lef:
 	python3 flow/check_lef.py $(LEF_REFERENCE) $(VIEWS)/nyasa_aoc.lef
 
@@ -439,7 +455,7 @@ compare-views:
 
 own-checks: reset-sim reset-crossing check-layout gatesim-layout gatesim-faults gatesim-timing test-hold gatesim-hold gatesim-b-faults \
             check-bist-reads check-em check-em-case power-targets power-targets-case lockstep lockstep-case \
-            check-lef check-lef-case compare-views
+            check-lef check-lef-case compare-views check-antenna check-antenna-case
 
 # Two ECO rounds follow the flow: the first on the flow's own extraction, the
 # second on sign-off's extraction of the first round's result (run E: the

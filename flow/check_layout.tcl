@@ -551,6 +551,21 @@ if {!$clock_path_limit} {
 }
 
 # ------------------------------------------------------------------------------
+# Input diodes
+# ------------------------------------------------------------------------------
+# Each SRAM input, each input pin of the block and each cell input that such
+# a pin drives has its own diode on its net within reach (antenna_diodes.tcl)
+source flow/antenna_diodes.tcl
+set diode_targets [llength [antenna_diode_targets]]
+set diode_missing [antenna_diodes_missing]
+set diode_line "input diodes: [expr {$diode_targets - [llength $diode_missing]}] of $diode_targets inputs have their own diode within reach"
+if {[llength $diode_missing] || $diode_targets == 0} {
+    fail "$diode_line; without: [join [lrange $diode_missing 0 9] {, }]"
+} else {
+    pass $diode_line
+}
+
+# ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 if {$::failures} {

@@ -80,6 +80,7 @@ export POST_PDN_TCL        = flow/supply_pins.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/pre_place.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -115,14 +115,20 @@ if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) > 0} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
 
-# Only new and resized cells may move: with every cell free, legalization
-# moved cells on 9,519 nets, whose incremental global route had not
-# finished after 70 minutes
+# A hold buffer takes an SRAM pin and leaves its diode on the driver's net:
+# every input diode joins its pin's net again, and a diode of a port's cell
+# that repair changed or moved follows it (antenna_diodes.tcl)
+source flow/antenna_diodes.tcl
+antenna_diodes_attach placed 1
+
+# Only new, resized and moved cells may move: with every cell free,
+# legalization moved cells on 9,519 nets, whose incremental global route had
+# not finished after 70 minutes
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" \
-            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -130,8 +136,20 @@ foreach inst [$block getInsts] {
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement
+# Diodes that legalization took out of reach are placed once more
+set diode_missing [antenna_diodes_missing]
+if {[llength $diode_missing]} {
+    antenna_diodes_attach placed 1
+    detailed_placement
+    check_placement
+    set diode_missing [antenna_diodes_missing]
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $diode_missing] inputs without their diode within reach"
+foreach key [lrange $diode_missing 0 19] {
+    puts "eco: no diode within reach of $key"
 }
 
 # Every net on a new, resized or moved cell is routed again
@@ -149,7 +167,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach name [concat $::clock_fix_nets $::eco_scan_nets $::eco_port_nets] {
+foreach name [concat $::clock_fix_nets $::eco_scan_nets $::eco_port_nets $::antenna_diode_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
         dict set touched $name $net
@@ -266,6 +284,9 @@ if {$router_violations > 0} {
 }
 if {$antenna_violations > 0} {
     lappend worse antenna
+}
+if {[llength $diode_missing] > 0} {
+    lappend worse diodes
 }
 if {[llength $worse]} {
     error "eco: result worse than its input in: $worse"

@@ -110,18 +110,25 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # The placer packs the ends of the lane channels, where the slope broadcast
 # enters and the drain chain leaves, and global routing then overflows there.
 # Partial blockages hold the first and last 60 um of each channel to half
-# density.
+# density in global placement; the legalizer keeps every cell out of them.
+# They stop two row heights past the halo of the placed bank rows, so that
+# the first whole row beside a bank row stays open for the diodes of the SRAM input
+# pins above the mouth (antenna_diodes.tcl).
 set mouth 60.0
+set diode_rows [expr {2 * 3.78}]
+for {set row 0} {$row < 4} {incr row} {
+    set placed_y($row) [snap $row_y($row) 3.78 $core_y0]
+}
 set channels [list \
-    [list [expr {$row_y(1) + $bank_height}] $row_y(0)] \
-    [list [expr {$row_y(3) + $bank_height}] $row_y(2)]]
+    [list [expr {$placed_y(1) + $bank_height}] $placed_y(0)] \
+    [list [expr {$placed_y(3) + $bank_height}] $placed_y(2)]]
 foreach span $channels {
     lassign $span bottom top
     foreach {left right} [list $column_x(0) [expr {$column_x(0) + $mouth}] \
                               [expr {$core_x1 - $east_gap - $mouth}] $core_x1] {
         set blockage [odb::dbBlockage_create $block \
-            [expr {round($left * $dbu)}] [expr {round(($bottom + $halo) * $dbu)}] \
-            [expr {round($right * $dbu)}] [expr {round(($top - $halo) * $dbu)}]]
+            [expr {round($left * $dbu)}] [expr {round(($bottom + $halo + $diode_rows) * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round(($top - $halo - $diode_rows) * $dbu)}]]
         $blockage setMaxDensity 50.0
     }
 }

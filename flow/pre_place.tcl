@@ -1,0 +1,12 @@
+# ==============================================================================
+# pre_place.tcl  SRAM input diodes, set down before global placement
+# ==============================================================================
+
+# Each SRAM input pin gets its diode on the free row sites nearest to it,
+# fixed, so that the placer builds the lane logic around them
+# (antenna_diodes.tcl). Clock pin diodes stay unconnected until the tree
+# stands.
+source flow/antenna_diodes.tcl
+if {[antenna_diodes_attach fixed 0] > 0} {
+    error "pre_place: SRAM input pins without a diode within reach"
+}
