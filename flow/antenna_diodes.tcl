@@ -13,12 +13,15 @@
 # Diodes are named after the pin they serve, so that a later call finds a
 # diode that repair has left on another net (a hold buffer takes the SRAM
 # pin and leaves the diode on the driver's net) and joins it to the pin's
-# net again. Sourced by the place stage, which sets the SRAM diodes down
-# before global placement, fixed, and by post_cts.tcl, post_grt.tcl and
-# eco.tcl, which join and add what repair changed. Nets whose pins change
-# are listed in ::antenna_diode_nets for the ECO round's reroute. A diode
-# whose cell no longer hangs on an input pin (the ECO round puts a buffer
-# between a port and the scan chain's first register) is removed.
+# net again. pre_place.tcl sets the SRAM diodes down before global
+# placement, fixed and unconnected, and post_place.tcl joins them once
+# placement repair is done, so that repair buffers no diode on its own;
+# post_cts.tcl joins the clock pins' diodes to the built tree, and
+# post_cts.tcl, post_grt.tcl and eco.tcl join and add what repair changed.
+# Nets whose pins change are listed in ::antenna_diode_nets for the ECO
+# round's reroute. A diode whose cell no longer hangs on an input pin (the
+# ECO round puts a buffer between a port and the scan chain's first
+# register) is removed, and so is a buffer left driving nothing.
 
 set ::antenna_diode_master_name sg13g2_antennanp
 set ::antenna_diode_nets {}
@@ -32,9 +35,10 @@ proc antenna_diode_name {key} {
 }
 
 # Every pin that needs a diode: {name net x y reach_um clock}, in database
-# units. Clock pins are listed with clock 1: their diodes are joined only
-# once the clock tree stands, so that the tree builder never sees them.
-proc antenna_diode_targets {} {
+# units; kinds "sram" lists the SRAM pins only. Clock pins are listed with
+# clock 1: their diodes are joined only once the clock tree stands, so that
+# the tree builder never sees them.
+proc antenna_diode_targets {{kinds all}} {
     set block [ord::get_db_block]
     set targets {}
     foreach inst [$block getInsts] {
@@ -50,6 +54,9 @@ proc antenna_diode_targets {} {
             set clock [string match *CLK [$mterm getName]]
             lappend targets [list "[$inst getName]/[$mterm getName]" $net $x $y 40.0 $clock]
         }
+    }
+    if {$kinds eq "sram"} {
+        return $targets
     }
     foreach bterm [$block getBTerms] {
         if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
@@ -179,12 +186,40 @@ proc antenna_diode_note {net} {
     }
 }
 
+# A buffer, delay cell or inverter whose output net has lost its last load
+# is removed, and so on up its input net
+proc antenna_diode_prune {net} {
+    set removed 0
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        set driver [lindex [$net getITerms] 0]
+        set inst [$driver getInst]
+        if {![$driver isOutputSignal] || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set input NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            }
+        }
+        puts "antenna_diodes: [$inst getName] drove only a diode, removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        antenna_diode_note $input
+        incr removed
+        set net $input
+    }
+    return $removed
+}
+
 # Joins or adds the diode of every target. mode: "fixed" sets new diodes on
 # free sites only, fixed, before placement; "placed" sets them at the free
 # site nearest to the pin or, with none within reach, at the pin, for the
-# caller's detailed placement. clocks: 1 joins clock pins too. Returns the
-# number of targets left without a diode.
-proc antenna_diodes_attach {mode clocks} {
+# caller's detailed placement. joins: "none" leaves the diodes unconnected,
+# "signals" joins all but the clock pins' diodes, "all" joins every one.
+# kinds: "sram" or "all" targets. Returns the number of targets left
+# without a diode.
+proc antenna_diodes_attach {mode joins kinds} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::antenna_diode_master_name]
     if {$master eq "NULL"} {
@@ -197,17 +232,20 @@ proc antenna_diodes_attach {mode clocks} {
     set unjoined 0
     set removed 0
     set missing {}
-    set targets [antenna_diode_targets]
-    if {$mode eq "placed"} {
+    set pruned 0
+    set targets [antenna_diode_targets $kinds]
+    if {$mode eq "placed" && $kinds eq "all"} {
         set names [dict create]
         foreach target $targets {
             dict set names [antenna_diode_name [lindex $target 0]] 1
         }
         foreach inst [$block getInsts] {
             if {[string match pindiode_* [$inst getName]] && ![dict exists $names [$inst getName]]} {
-                antenna_diode_note [[$inst findITerm A] getNet]
+                set old [[$inst findITerm A] getNet]
+                antenna_diode_note $old
                 odb::dbInst_destroy $inst
                 incr removed
+                incr pruned [antenna_diode_prune $old]
             }
         }
     }
@@ -251,7 +289,7 @@ proc antenna_diodes_attach {mode clocks} {
             $diode setPlacementStatus [expr {$mode eq "fixed" ? "FIRM" : "PLACED"}]
         }
         set iterm [$diode findITerm A]
-        if {$clock && !$clocks} {
+        if {$joins eq "none" || ($clock && $joins eq "signals")} {
             if {[$iterm getNet] ne "NULL"} {
                 $iterm disconnect
             }
@@ -267,13 +305,14 @@ proc antenna_diodes_attach {mode clocks} {
             $iterm connect $net
             antenna_diode_note $net
             incr joined
+            incr pruned [antenna_diode_prune $old]
         }
         if {$mode eq "fixed" && ![antenna_diode_serves $diode $net $x $y $reach]} {
             lappend missing $key
         }
     }
     global_connect
-    puts "antenna_diodes: $added added, $joined joined, $removed removed, $unjoined clock diodes left for the built tree, [llength $missing] without a diode"
+    puts "antenna_diodes: $added added, $joined joined, $removed removed, $unjoined left unconnected, $pruned buffers driving nothing removed, [llength $missing] without a diode"
     foreach key [lrange $missing 0 19] {
         puts "antenna_diodes: no diode within reach of $key"
     }

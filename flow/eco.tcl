@@ -119,7 +119,7 @@ if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) > 0} {
 # every input diode joins its pin's net again, and a diode of a port's cell
 # that repair changed or moved follows it (antenna_diodes.tcl)
 source flow/antenna_diodes.tcl
-antenna_diodes_attach placed 1
+antenna_diodes_attach placed all all
 
 # Only new, resized and moved cells may move: with every cell free,
 # legalization moved cells on 9,519 nets, whose incremental global route had
@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" \
             && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
-        lappend held $inst
+        lappend held $name
     }
 }
 set_placement_padding -global -left 0 -right 0
@@ -139,13 +139,18 @@ check_placement
 # Diodes that legalization took out of reach are placed once more
 set diode_missing [antenna_diodes_missing]
 if {[llength $diode_missing]} {
-    antenna_diodes_attach placed 1
+    antenna_diodes_attach placed all all
     detailed_placement
     check_placement
     set diode_missing [antenna_diodes_missing]
 }
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+# A second join can remove a buffer left driving nothing, so the held cells
+# are found again by name
+foreach name $held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
 }
 puts "eco: [llength $diode_missing] inputs without their diode within reach"
 foreach key [lrange $diode_missing 0 19] {

@@ -41,10 +41,10 @@ repair_timing_helper
 # The SRAM clock pin diodes join the built tree, and diodes that repair left
 # on another net join their pins again (antenna_diodes.tcl)
 source flow/antenna_diodes.tcl
-antenna_diodes_attach placed 1
+antenna_diodes_attach placed all all
 detailed_placement
 if {[llength [antenna_diodes_missing]]} {
-    antenna_diodes_attach placed 1
+    antenna_diodes_attach placed all all
     detailed_placement
 }
 check_placement -verbose

@@ -15,10 +15,10 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 source flow/antenna_diodes.tcl
-antenna_diodes_attach placed 1
+antenna_diodes_attach placed all all
 detailed_placement
 if {[llength [antenna_diodes_missing]]} {
-    antenna_diodes_attach placed 1
+    antenna_diodes_attach placed all all
     detailed_placement
 }
 global_route -end_incremental
