@@ -144,6 +144,112 @@ if {[llength $diode_missing]} {
     check_placement
     set diode_missing [antenna_diodes_missing]
 }
+
+# Where the rows near a pin are full, legalization leaves its diode out of
+# reach: on the flow database of 8e889cf, six west-edge link pins, among the
+# link registers and the hold buffers behind them, had their diodes 30.4 to
+# 33.9 um away against 30. Such a diode takes the row site nearest the pin,
+# fixed, and the cells within 20 um of it may move aside.
+proc eco_nearest_site {x y master taken_name} {
+    upvar 1 $taken_name taken
+    set best {}
+    set best_distance {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set origin [$row getOrigin]
+        set width [[$row getSite] getWidth]
+        set sites [expr {[$master getWidth] / $width}]
+        set row_distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best_distance ne "" && $row_distance >= $best_distance} continue
+        set centre [expr {round(double($x - [lindex $origin 0]) / $width - $sites / 2.0)}]
+        set centre [expr {max(0, min([$row getSiteCount] - $sites, $centre))}]
+        for {set step 0} {$step < 200} {incr step} {
+            set found 0
+            foreach site [list [expr {$centre - $step}] [expr {$centre + $step}]] {
+                if {$site < 0 || $site + $sites > [$row getSiteCount]} continue
+                set free 1
+                for {set k 0} {$k < $sites} {incr k} {
+                    if {[dict exists $taken [$row getName] [expr {$site + $k}]]} { set free 0 }
+                }
+                if {!$free} continue
+                set site_x [expr {[lindex $origin 0] + $site * $width}]
+                set distance [expr {abs($site_x + [$master getWidth] / 2 - $x) + $row_distance}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best [list $row $site $site_x [lindex $origin 1] [$row getOrient] $sites]
+                    set best_distance $distance
+                }
+                set found 1
+            }
+            if {$found} break
+        }
+    }
+    lassign $best row site
+    for {set k 0} {$k < [lindex $best 5]} {incr k} {
+        dict set taken [$row getName] [expr {$site + $k}] 1
+    }
+    return [lrange $best 2 4]
+}
+
+# Diodes and the cells that input pins drive keep their place.
+set diode_pass 0
+set diode_fixed {}
+while {[llength $diode_missing] && $diode_pass < 3} {
+    incr diode_pass
+    set keep [dict create]
+    foreach target [antenna_diode_targets] {
+        lassign $target key
+        dict set keep [antenna_diode_name $key] 1
+        if {[regexp {^gate_(.*)/[^/]+$} $key -> cell]} {
+            dict set keep $cell 1
+        }
+    }
+    # Sites of fixed cells (the SRAM diodes among them) and of kept cells
+    # stay taken
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] ne "FIRM" && ![dict exists $keep [$inst getName]]} continue
+        set box [$inst getBBox]
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] == [$box yMin]} {
+                antenna_diode_take taken $row $box
+            }
+        }
+    }
+    set fixed {}
+    set freed 0
+    set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+    foreach target [antenna_diode_targets] {
+        lassign $target key net x y reach clock
+        set diode [$block findInst [antenna_diode_name $key]]
+        if {$key ni $diode_missing || $diode eq "NULL" || [$diode getPlacementStatus] eq "FIRM"} continue
+        lassign [eco_nearest_site $x $y [$diode getMaster] taken] site_x site_y orient
+        $diode setPlacementStatus PLACED
+        $diode setOrient $orient
+        $diode setLocation $site_x $site_y
+        $diode setPlacementStatus FIRM
+        lappend fixed [$diode getName]
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "LOCKED" || [dict exists $keep [$inst getName]]} continue
+            lassign [$inst getLocation] cell_x cell_y
+            if {abs($cell_x - $site_x) <= $margin && abs($cell_y - $site_y) <= $margin} {
+                $inst setPlacementStatus PLACED
+                incr freed
+            }
+        }
+    }
+    puts "eco: pass $diode_pass, [llength $fixed] diodes set beside their pins, $freed cells free to move aside"
+    detailed_placement
+    check_placement
+    foreach name $fixed {
+        [$block findInst $name] setPlacementStatus LOCKED
+    }
+    lappend diode_fixed {*}$fixed
+    set diode_missing [antenna_diodes_missing]
+}
+foreach name $diode_fixed {
+    [$block findInst $name] setPlacementStatus PLACED
+}
 # A second join can remove a buffer left driving nothing, so the held cells
 # are found again by name
 foreach name $held {
