@@ -255,10 +255,12 @@ The following were not checked, and the chip team should know them.
   chip-level run was made with them.
 * The models cover the functional mode only. Chip-level timing of BIST, shift
   and capture must use the netlist, the SPEF and the mode's SDC.
-* The abstract carries no antenna figures for its pins. Nets that the chip
-  routes to the block's inputs can break the antenna rule while the chip's
-  router reports none, so the chip should place a diode beside each of the
-  block's inputs, or check the antenna rule on its own GDS.
+* Each input pin of the block has a diode of its own beside it, and so
+  does each cell input that an input pin drives (specification 8.4). The
+  abstract still carries no antenna figures for its pins, so the chip's
+  router sees neither these diodes nor the gates behind the pins, and the
+  block's own antenna check (``make check-antenna``) saw none of the chip's
+  metal: the chip should check the antenna rule on its own GDS.
 * The grid's DC current density is checked from sign-off's IR currents by
   ``make check-em``, against the limits of the SG13G2 process specification
   (section 2.15, given for 105 C), derated to 125 C by Black's equation with
@@ -267,13 +269,14 @@ The following were not checked, and the chip team should know them.
   dependence, so the 125 C margins are estimates. Signal wires, rms and peak
   currents, contacts and the macros' own grids were not checked. The static
   drop was checked with the supply points of section 2 only.
-* The ``clk`` tree of release 1.4 has a mean insertion delay of 2.733 ns at
-  the slow corner (1.1: 2.733 ns), its macro clock pins arrive 0.132 ns
-  before to 0.120 ns after the register mean, and its registers other than
-  the read capture registers spread over 0.573 ns (1.1: 0.596 ns), within
-  the 0.75 ns of specification 6.4. The port budgets count from the mean,
-  so the chip sees the same budgets, but a chip that balanced its own tree
-  to 1.1's Liberty clock arcs should read them again from 1.4's views.
+* The ``clk`` tree of release 1.5 has a mean insertion delay of 2.753 ns at
+  the slow corner (1.1: 2.733 ns), its macro clock pins arrive 0.140 ns
+  before to 0.113 ns after the register mean, and its registers other than
+  the read capture registers spread over 1.129 ns, beyond the 0.75 ns of
+  specification 6.4 (1.4: 0.573 ns; 1.1: 0.596 ns). The port budgets count
+  from the mean, so the chip sees the same budgets, but a chip that
+  balanced its own tree to 1.1's Liberty clock arcs should read them again
+  from 1.5's views.
 * The macros are held off in test mode, so their outputs keep the word of
   the last read before ``test_mode`` rose. The gates that hold them and the
   port B pass logic of the BIST feed only macro pins, which no scan register

@@ -517,6 +517,37 @@ holds about 80 tracks on each of Metal2 and Metal4. The channel stages, the
 read broadcast and the BIST results need about 150 to 250 north-south wires
 in all, shared between the two gaps and the west zone.
 
+8.4 Input diodes
+----------------
+
+The router's antenna check sees neither the metal and gates inside the SRAM
+macros nor the metal that a chip routes to the block's input pins, and an
+SRAM input's own wire already takes up to 41% of the kit's cumulative ratio
+of 200 (the macros' LEF gives each input a cumulative ratio of its own of up
+to 82.4 on the two-port macro and 70.2 on the others). Every such input therefore has a diode of its own
+(``sg13g2_antennanp``) on its net, beside it:
+
+* each SRAM input pin, 3,832 on the fifteen macros, on the first whole row
+  past the macro's halo, 22 to 31 um from the pin. These diodes are set down
+  and fixed before global placement, so that the lane logic is placed
+  around them, and join their pins' nets after detailed placement, so that
+  placement repair never buffers them as loads. The 32 clock pins' diodes
+  join their nets once the tree is built.
+* each input pin of the block, within 30 um, and each cell input that an
+  input pin drives, within 25 um, placed after the clock tree.
+
+A hold or repair buffer that takes an SRAM pin leaves that pin's diode on
+the driver's net, so the clock tree stage, the global route stage and each
+ECO round join every diode to its pin's net again, remove a buffer that is
+then left driving nothing and a diode whose cell no longer hangs on an
+input pin, and an ECO round that leaves an input without its diode within
+reach fails (``flow/antenna_diodes.tcl``). The channel mouths' blockages
+stop two row heights past the halo, so that the first whole row beside each
+bank row stays open for the diodes there. ``make check-antenna`` checks the
+GDS against the kit's antenna rules with each diode and driver counted only
+from the metal that joins it, and ``make check-layout`` checks that each of
+these inputs has its diode within reach.
+
 9 Power
 =======
 
