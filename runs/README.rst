@@ -16,7 +16,9 @@ rows, from one ``make signoff NUM_CORES=10`` in a fresh clone of 291a949
 whose flow build was a copy of release 1.3's, confirmed by one in a fresh
 clone of 291a949 with an empty ``build/`` and the same figures (section 6),
 and from the first round of the same command at 69a2616
-(``release_1_4.rst``); the tree trials of
+(``release_1_4.rst``), and the release 1.5 rows, from ``make signoff
+NUM_CORES=10`` runs in this checkout from an empty ``build/``
+(``release_1_5.rst``); the tree trials of
 ``clock_tree_1_2.rst`` used 3 or 4 threads. Records of the runs that decided something are
 listed beside them.
 
@@ -83,6 +85,13 @@ Release 1.3          GDS, sign-off  +0.124    0.00      +0.055     0         0  
 Release 1.4          ECO 1, own     +0.113    0.00      -0.027     n/a       0    n/a            ``release_1_4.rst``
 Release 1.4          ECO 2, own     +0.114    0.00      +0.050     n/a       0    n/a            ``release_1_4.rst``
 Release 1.4          GDS, sign-off  +0.114    0.00      +0.050     0         0    1,060,109      ``release_1_4.rst``
+1.5 trial, first     placement      n/a       n/a       n/a        n/a       n/a  n/a            ``release_1_5.rst``
+1.5 trial, 5d4b7ab   GRT, flow SDC  n/a       n/a       n/a        0         n/a  n/a            ``release_1_5.rst``
+1.5 trial, 8e889cf   ECO 1, own     n/a       n/a       n/a        n/a       n/a  n/a            ``release_1_5.rst``
+Release 1.5          GRT, flow SDC  +0.007    0.00      +0.060     0         n/a  n/a            ``release_1_5.rst``
+Release 1.5          ECO 1, own     +0.025    0.00      +0.027     n/a       0    n/a            ``release_1_5.rst``
+Release 1.5          ECO 2, own     +0.090    0.00      +0.048     n/a       0    n/a            ``release_1_5.rst``
+Release 1.5          GDS, sign-off  +0.090    0.00      +0.048     0         0    1,087,007      ``release_1_5.rst``
 ===================  =============  ========  ========  =========  ========  ===  =============  =========================
 
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.
@@ -129,7 +138,12 @@ reset-crossing mends (c6bf759), whose sign-off missed hold at
 same flow database with the ECO script of 1510b01 (``release_1_3.rst``).
 The release 1.4 rows are the first trial of the clock branch moves
 (69a2616), whose first round failed its hold check, and the release build
-of 291a949 on release 1.3's flow database (``release_1_4.rst``).
+of 291a949 on release 1.3's flow database (``release_1_4.rst``). The
+release 1.5 rows are three trials of the input diodes, stopped at
+detailed placement (diodes in the channel mouth blockages), at global
+route (buffers left driving nothing) and in the first ECO round (six port
+diodes out of reach), and the release build, whose flow stages ran at
+8e889cf and its ECO rounds at 9ab4c33 (``release_1_5.rst``).
 The power baseline of release 1.1 is in
 ``power_baseline.rst``, and the clock tree settings tried for 1.2 in
 ``clock_power_trials.rst``.
