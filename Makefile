@@ -4,6 +4,8 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 8
+# A Python with KLayout's module (the picture and the antenna check's case)
+PYTHON_EXE   ?= python3
 FLOW_VARIANT ?= base
 WORK_HOME    := build/flow
 
@@ -303,7 +305,7 @@ lockstep-case:
 	  echo "FAIL lockstep-case: the test passes with a gate enable broken"; exit 1; fi
 	grep -m1 -i "mismatch\|FAIL" build/tests/lockstep_case.log
 
-ci: ci-bench reset-sim reset-crossing ci-place ci-early ci-test-hold lockstep lockstep-case check-lef-case power-targets-case
+ci: ci-bench reset-sim reset-crossing ci-place ci-early ci-test-hold lockstep lockstep-case check-lef-case power-targets-case check-antenna-case
 
 # ------------------------------------------------------------------------------
 # The project's own checks of the final layout

@@ -369,7 +369,7 @@ KLayout (for the antenna check) and its Python module (for the picture).
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
 | `make bench` | every bench run on the RTL, as sign-off builds it |
-| `make ci` | bench, coverage and mutants, the four-state reset simulation, the reset-crossing test, the flow through placement with its checks, `signoff run --early` on the placed database, the test-mode hold test (which must fail with one hold gate removed), the lockstep test against release 1.1 (which must fail with one gate enable broken), and the failing cases of the LEF and power-target checks |
+| `make ci` | bench, coverage and mutants, the four-state reset simulation, the reset-crossing test, the flow through placement with its checks, `signoff run --early` on the placed database, the test-mode hold test (which must fail with one hold gate removed), the lockstep test against release 1.1 (which must fail with one gate enable broken), and the failing cases of the LEF, power-target and antenna checks |
 | `make place`, `make report-place` | the flow through detailed placement, and its timing, channel density and picture |
 | `make cts`, `make power-estimate` | the flow through the clock tree, and the workload power of that database from a simulation of its netlist (`ESTIMATE_ODB`) |
 | `make grt`, `make route`, `make finish` | the flow through global route, detailed route, and the final database with the north-edge supply pins, and GDS |
