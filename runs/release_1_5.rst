@@ -175,9 +175,12 @@ test-mode hold test on the RTL and the netlist passed. The BIST read check
 release sign-off, which the make run's stopped sign-off had not written;
 they failed there for want of them and passed when run again after the
 release run, as did electromigration (worst 0.39 of the derated limit,
-Metal1 grid; failing at TopMetal2 on currents x1000). The runs with typical
-routed delays (``make gatesim-timing``) had not finished when this record
-was written.
+Metal1 grid; failing at TopMetal2 on currents x1000). The scan, BIST and
+stuck-cell runs with typical routed delays (``make gatesim-timing``)
+passed, with a simulated clock latency of 1,760 ps against the timing
+tool's 1,763 ps (their SDF annotation took an hour beside the other runs).
+The make run ended in error for the stopped sign-off, the skew miss and
+the four checks run again.
 
 Reconstruction power (``make power-workload``, typical): 59.970 mW
 (1.4: 59.420 mW; -27.2% against 1.1's 82.379 mW), of which the clock

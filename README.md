@@ -251,7 +251,7 @@ Commits are those of this repository.
 | `rst_n` against the other domains (interface 3.2, 3.3, 7.3, 9.3) | no start survives `rst_n`; a stream that outlives it holds off BIST_EN and the drain | cases A to D pass (25 points); all four fail on the 1.2 RTL | release 1.5, `make reset-crossing`, 9ab4c33 |
 | Bench, coverage, mutants | pass, 90%, bars | 17 of 17; lines 98.1%, branches 96.1%; mutants 86.7% and 80.0% of control | release 1.5 sign-off |
 | Scan chains | 8, within one flop | 8 chains of 1,163 and 1,164 registers, 4 lockup latches | release 1.5, `flow/check_layout.tcl` |
-| Scan shift on the routed netlist | every chain shifts as listed | release 1.5: all 8 chains without delays; the runs with typical routed delays had not finished (release 1.4: they passed, simulated clock latency 1,733 ps against the timing tool's 1,735 ps) | release 1.5, `make gatesim-layout`; release 1.4, `make gatesim-timing` |
+| Scan shift on the routed netlist | every chain shifts as listed | all 8 chains, without delays and with typical routed delays; BIST and the stuck-cell run with routed delays pass, simulated clock latency 1,760 ps against the timing tool's 1,763 ps | release 1.5, `make gatesim-layout`, `make gatesim-timing` |
 | BIST of all macros through the TAP | within 50,000 cycles | 10,542 cycles on the routed netlist, every macro passes; stuck cells and four port B faults each reported at their address | release 1.5, `tests/gatesim` |
 | Macros held in test mode | held | every word kept through a scan test, on the RTL and the routed netlist | release 1.5, `make test-hold`, `make gatesim-hold` |
 | BIST read of every macro from `clk` in `bist` | clk path, slack >= 0 | met, worst +0.177 ns setup (bank 6; 1.4: +0.320); every read a clk path with propagated latency | release 1.5, `make check-bist-reads` (run again after the release sign-off, whose extraction it reads) |
@@ -288,10 +288,9 @@ stuck-cell and port B fault runs, the test-mode hold test on the RTL and
 the netlist, the lockstep test, the LEF comparison and the Liberty
 comparison at three corners, each failing case included; the BIST read
 check and the power targets read the release sign-off's files and passed
-when run again after it, as did electromigration. The BIST and scan runs
-with typical routed delays (`make gatesim-timing`) had not finished when
-this was written; until their result is recorded here they stand unjudged
-for release 1.5.
+when run again after it, as did electromigration. The scan, BIST and
+stuck-cell runs with typical routed delays passed too (simulated clock
+latency 1,760 ps against the timing tool's 1,763 ps).
 
 Open (the limits of the hand-off are also in `doc/integration.rst` section 8):
 
