@@ -22,12 +22,12 @@ TopMetal2 grid over all, and the twelve supply pins on the north edge).
 Release 1.5 puts a diode beside each input that the router's antenna check
 cannot judge. That check sees neither the metal and gates inside the SRAM
 macros nor the metal that a chip routes to the block's inputs, and the
-release 1.4 GDS broke the kit's cumulative antenna ratio of 200 on three
-SRAM address nets when each diode or driver is counted only from the metal
-that joins it (the same check on the 1.4 layout rebuilt from 4c1e504 marked
-nine gates, eight of them inside SRAM macros). Each of the 3,832 SRAM input pins now has a diode of
-its own on the first whole row past the macro's halo, 22 to 31 um from the
-pin, set down fixed before global placement and joined after it; each input
+release 1.4 GDS breaks the kit's cumulative antenna ratio of 200 when each
+diode or driver is counted only from the metal that joins it: the check
+below marked nine gates on the 1.4 layout rebuilt from 4c1e504, eight of
+them inside SRAM macros. Each of the 3,832 SRAM input pins now has a diode
+of its own on the first whole row past the macro's halo, 22 to 31 um from
+the pin, set down fixed before global placement and joined after it; each input
 pin of the block and each cell input that such a pin drives has one too;
 the clock tree stage, the global route stage and both ECO rounds join the
 diodes that repair left on another net back to their pins
@@ -40,10 +40,10 @@ reach.
 The database was built by `make signoff NUM_CORES=10` in this checkout
 with an empty `build/` (flow stages at 8e889cf, ECO rounds at 9ab4c33; no
 flow stage input changed between them). Both ECO rounds passed their
-checks (round 2: setup +0.090 ns, hold +0.048 ns on sign-off's
-extraction). The make run's own release sign-off was stopped, since the
-diodes' 29,230 um2 of cell area (+2.8%) put the database past the 2% of the
-1.4 record; the figures were recorded on the database (682a118) with
+checks (round 2, repairing on sign-off's extraction, ended at setup
++0.090 ns and hold +0.048 ns). The make run's own release sign-off was
+stopped, since the cell area stood 29,230 um2 (+2.8%) above the record of
+d6b6534, past its 2% (the input diodes are 22,045 um2 of it); the figures were recorded on the database (682a118) with
 `signoff run --record --only bench,size,placement,routing,power,parasitics,slack,sdc,constrained,exceptions`,
 and `signoff run --release` then gave SIGNOFF PASS, 30 passed, record 17 of
 17 (`runs/release_1_5.rst`). Every input has its diode within reach (4,050
@@ -52,8 +52,9 @@ release 1.2 is still met.
 
 Release 1.5 misses the `clk` skew target of specification 6.4 that 1.4
 met: 1.129 ns against 0.75 ns at the slow corner (1.4: 0.573 ns). The diodes
-changed the placement and the tree; the first ECO round's branch moves left
-2 of 19 branches outside their window, and the cause of the routed spread
+changed the placement and the tree: lane 5's entry gates now spread their
+own registers over up to 0.534 ns (1.4: at most 0.13 ns a branch), which
+the first ECO round's branch moves cannot mend. Why those branches spread
 was not read in this release (`signoff/pending`, `runs/release_1_5.rst`).
 
 ## Release 1.4
