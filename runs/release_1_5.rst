@@ -193,8 +193,16 @@ branch moves (1.4: 1.023 ns). Eleven lane 5 entry gates were late, and
 several spread their own 40 registers widely: entry 1 from 3.118 to
 3.652 ns, entry 7 from 3.193 to 3.572 ns, entry 6 from 3.029 to 3.389 ns
 (in 1.4 no branch spread over more than 0.13 ns). Moving a branch does not
-narrow its own spread, and entries 1 and 6 found no net within 150 um. Why
-those gated nets spread was not read in this release; the miss stands in
+narrow its own spread, and entries 1 and 6 found no net within 150 um.
+
+Read after the release on the final database: the 40 registers of each of
+lane 5's entries 1, 6 and 7 stand over about 700 um of the channel (x from
+about 1,190 to 1,890 um, y 657 to 790 um), and each entry gate drives
+them through two subtrees, the tree's ``sg13g2_buf_16`` root for the west
+part and, for the east part, a ``sg13g2_buf_2`` clone that the clock fanout
+split added (``clock_fixes.tcl``), with leaves from ``sg13g2_buf_2`` to
+``sg13g2_buf_8``. Which of these sets the spread, and why the placement
+spread the entries so, was not measured; the miss stands in
 ``signoff/pending``.
 
 5. Not checked
