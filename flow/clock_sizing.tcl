@@ -68,7 +68,9 @@ proc clock_sizing_slew {net} {
 # ------------------------------------------------------------------------------
 # Every buffer of a level starts at the smallest size and each pass moves
 # those still over the target one size up, so one timing update serves the
-# whole level
+# whole level. The slews are read from the timing graph, which neither a
+# master swap nor a new wire estimate brings up to date, so the delays are
+# found again before each reading.
 proc clock_sizing_size {buffers} {
     set pending $buffers
     set counts {}
@@ -81,6 +83,7 @@ proc clock_sizing_size {buffers} {
             }
         }
         estimate_parasitics -placement
+        sta::find_delays
         set over {}
         foreach entry $pending {
             if {[clock_sizing_slew [lindex $entry 1]] > $::sizing_target} {

@@ -145,11 +145,9 @@ if {[llength $diode_missing]} {
     set diode_missing [antenna_diodes_missing]
 }
 
-# Where the rows near a pin are full, legalization leaves its diode out of
-# reach: on the flow database of 8e889cf, six west-edge link pins, among the
-# link registers and the hold buffers behind them, had their diodes 30.4 to
-# 33.9 um away against 30. Such a diode takes the row site nearest the pin,
-# fixed, and the cells within 20 um of it may move aside.
+# Where the rows near a pin are full, legalization can leave its diode out
+# of reach. Such a diode takes the row site nearest the pin, fixed, and the
+# cells within 20 um of it may move aside.
 proc eco_nearest_site {x y master taken_name} {
     upvar 1 $taken_name taken
     set best {}
