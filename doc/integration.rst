@@ -276,7 +276,8 @@ The following were not checked, and the chip team should know them.
   specification 6.4 (1.4: 0.573 ns; 1.1: 0.596 ns). The port budgets count
   from the mean, so the chip sees the same budgets, but a chip that
   balanced its own tree to 1.1's Liberty clock arcs should read them again
-  from 1.5's views.
+  from 1.5's views. The skew miss comes from the clock sizing, mended after
+  1.5 (6c74c0d); no layout with that mend is signed off yet.
 * The macros are held off in test mode, so their outputs keep the word of
   the last read before ``test_mode`` rose. The gates that hold them and the
   port B pass logic of the BIST feed only macro pins, which no scan register

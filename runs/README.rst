@@ -18,7 +18,9 @@ clone of 291a949 with an empty ``build/`` and the same figures (section 6),
 and from the first round of the same command at 69a2616
 (``release_1_4.rst``), and the release 1.5 rows, from ``make signoff
 NUM_CORES=10`` runs in this checkout from an empty ``build/``
-(``release_1_5.rst``); the tree trials of
+(``release_1_5.rst``), and the 6c74c0d trial, from ``make signoff
+NUM_CORES=10`` in this checkout from the 1.5 placement, stopped in its
+first ECO round (``clock_sizing_1_6.rst``); the tree trials of
 ``clock_tree_1_2.rst`` used 3 or 4 threads. Records of the runs that decided something are
 listed beside them.
 
@@ -92,6 +94,7 @@ Release 1.5          GRT, flow SDC  +0.007    0.00      +0.060     0         n/a
 Release 1.5          ECO 1, own     +0.025    0.00      +0.027     n/a       0    n/a            ``release_1_5.rst``
 Release 1.5          ECO 2, own     +0.090    0.00      +0.048     n/a       0    n/a            ``release_1_5.rst``
 Release 1.5          GDS, sign-off  +0.090    0.00      +0.048     0         0    1,087,007      ``release_1_5.rst``
+1.6 trial, 6c74c0d   GDS, flow      n/a       n/a       n/a        0         n/a  n/a            ``clock_sizing_1_6.rst``
 ===================  =============  ========  ========  =========  ========  ===  =============  =========================
 
 Placement timing is the ``func`` mode with ideal clocks, before hold repair.

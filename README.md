@@ -51,11 +51,23 @@ of 4,050, `flow/check_layout.tcl`), and every power and area target of
 release 1.2 is still met.
 
 Release 1.5 misses the `clk` skew target of specification 6.4 that 1.4
-met: 1.129 ns against 0.75 ns at the slow corner (1.4: 0.573 ns). The diodes
-changed the placement and the tree: lane 5's entry gates now spread their
-own registers over up to 0.534 ns (1.4: at most 0.13 ns a branch), which
-the first ECO round's branch moves cannot mend. Why those branches spread
-was not read in this release (`signoff/pending`, `runs/release_1_5.rst`).
+met: 1.129 ns against 0.75 ns at the slow corner (1.4: 0.573 ns).
+
+## After release 1.5: the clock sizing mend (6c74c0d, not signed off)
+
+The skew miss came from the clock sizing, not from the placement: lane 5's
+entry registers stood over 700 um in 1.4 as well. `flow/clock_sizing.tcl`
+read slews from the timing graph without bringing it up to date after each
+size change, so the level above the leaves kept the size it read first,
+and the clones that the clock fanout split makes of a gated branch's root
+stayed `sg13g2_buf_2`, driving four or five `sg13g2_buf_8` leaves 0.2 to
+0.25 ns later than the root drove the rest of the branch. The sizing now
+finds the delays before each reading (6c74c0d). On the same placement the
+routed flow database reads 0.824 ns before the ECO rounds' branch moves
+(the first ECO round's own reading: 0.869 ns, against 1.169 ns in 1.5), with no lane 5 branch spread over more than
+0.08 ns (`runs/clock_sizing_1_6.rst`). The ECO rounds, the sign-off and
+the own checks of this layout have not finished, so the target is not yet
+shown met and nothing after 1.5 is signed off.
 
 ## Release 1.4
 
@@ -260,7 +272,7 @@ Commits are those of this repository.
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | closest run 40 um | release 1.5, `flow/check_layout.tcl` |
 | Grid current density at 125 C | process specification limits, derated from 105 C | met, worst 0.39 of the limit (Metal1 grid; 1.4: 0.51), 0.11 on TopMetal2; fails on currents x1000; the 125 C limits rest on an assumed derating (estimate) | release 1.5, `make check-em` and `make check-em-case` (run again after the release sign-off, whose IR currents they read) |
 | `clk` mean insertion delay (specification 6.4) | <= 2.8 ns, slow corner | 2.753 ns (1.4: 2.733) | release 1.5, `flow/check_layout.tcl` |
-| `clk` skew, read capture registers aside (specification 6.4) | <= 0.75 ns, slow corner | **missed**: 1.129 ns (1.4: 0.573; 1.3: 0.958) | release 1.5, `flow/check_layout.tcl`; `signoff/pending` |
+| `clk` skew, read capture registers aside (specification 6.4) | <= 0.75 ns, slow corner | **missed**: 1.129 ns (1.4: 0.573; 1.3: 0.958); 6c74c0d routed flow database before the ECO rounds: 0.824 ns, not signed off | release 1.5 and 6c74c0d, `flow/check_layout.tcl`; `signoff/pending` |
 | Read capture registers after the register mean (specification 6.4) | 0.5 to 0.7 ns (their mean) | 0.616 ns | release 1.5, `flow/check_layout.tcl` |
 | Macro clock pins from the register mean (specification 6.4) | within 0.3 ns | -0.140 to +0.113 ns | release 1.5, `flow/check_layout.tcl` |
 | Clock-pin slew, port skew | 150 ps at typical; 0.5, 0.6 and 1.5 ns | met (sign-off's clock checks, 32 of 32; worst slew 69.8 ps, port skew 0.304 ns) | release 1.5 sign-off |
@@ -271,13 +283,16 @@ Commits are those of this repository.
 
 ## Status
 
-Release 1.5 is signed off on its database: `signoff run --release` gave
-SIGNOFF PASS (30 passed) for `nyasa_aoc`, with every check that applies
-passing in `func`, `shift`, `capture` and `bist` at every corner, and
-every figure within 2% of the record, which was written on the same
-database (682a118). `tb/` has no pending list. Every power and area target
-of release 1.2 is still met (`flow/check_power.py` on the workload run and
-the release run).
+Release 1.5 is not signed off. The requirements call the design signed
+off when one `make signoff` run gives SIGNOFF PASS and the project's own
+scripts pass; release 1.5 has no such run. Its make run's release
+sign-off was stopped at the record check, the record was then rewritten on
+the same database (682a118), and a separate `signoff run --release` gave
+SIGNOFF PASS (30 passed) for `nyasa_aoc` in `func`, `shift`, `capture` and
+`bist` at every corner, with every figure within 2% of that record; the
+make run's own skew check failed. `tb/` has no pending list. Every power
+and area target of release 1.2 is still met on the 1.5 database
+(`flow/check_power.py` on the workload run and the release run).
 
 It misses one target that release 1.4 met: the `clk` skew of
 specification 6.4, 1.129 ns against 0.75 ns, the one row of
@@ -295,12 +310,11 @@ latency 1,760 ps against the timing tool's 1,763 ps).
 
 Open (the limits of the hand-off are also in `doc/integration.rst` section 8):
 
-- The `clk` skew: after the input diodes changed the placement, lane 5's
-  entry gates spread their own registers over up to 0.534 ns on the first
-  ECO round's extraction (1.4: at most 0.13 ns a branch), which moving
-  branches cannot mend; why was not read (`runs/release_1_5.rst`
-  section 4). The clock branch moves still rest on an estimate of the new
-  wire.
+- The `clk` skew: the cause is found and mended (6c74c0d, section "After
+  release 1.5"); the mended layout has reached the routed flow database
+  (0.824 ns before the branch moves) and not yet the ECO rounds, sign-off
+  and own checks. The clock branch moves still rest on an estimate of the
+  new wire.
 - The antenna check judges the block's GDS alone; the chip's metal on the
   inputs is the chip's to check. The diodes' reach is the project's own
   choice. The kit's extra DRC rules were last run on the release 1.4
