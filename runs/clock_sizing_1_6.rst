@@ -46,8 +46,8 @@ as a ``sg13g2_buf_16``. The sizing reads slews from the timing graph right
 after the master swaps and a new wire estimate, and neither updates the
 graph, so the level above the leaves read the slews of the sizes it had
 before: a buffer whose old size met 90 ps kept the smallest size, and one
-whose old size did not went to the largest. The leaf level's counts are the
-same with and without the mend, so it read fresh slews. The fault was there
+whose old size did not went to the largest. The leaf level's counts in the
+first pass are the same with and without the mend, so it read fresh slews. The fault was there
 in 1.4 too (14 of 251 buffers took ``sg13g2_buf_2`` in its first pass
 against 134 of 253 in 1.5); the placement that the diodes changed gave more
 old sizes under 90 ps, and so more ``sg13g2_buf_2`` clones.
